@@ -1,0 +1,399 @@
+Illampu-KEY specification
+=========================
+
+Illampu-KEY is a ratio chroma keyer with clean-plate foreground reconstruction.
+It takes two 10-bit RGB 4:4:4 pixels per video clock from the input crossbar,
+together with the matching pixels of the clean plate (the empty backing, which
+the frame-buffer engine delivers a line ahead), and gives the mixer a 12-bit
+alpha and a 12-bit foreground for every pixel at a fixed latency. Each
+switcher chip carries sixteen copies. The block is hardened on ASAP7 as one
+level named ``keyer`` and runs at 1.0 GHz.
+
+Ports, registers and the outcome of every request that can meet another on one
+resource are given in *Illampu-KEY interface*. This document defines the
+function, the arithmetic, the memories, the clocks and resets, and the
+floorplan.
+
+Data flow
+---------
+
+A transfer carries ``LANES`` pixels (2 in the product, 1 allowed), with pixel 0
+in the low bits. A pixel is ``{r, g, b}``, 10 bits each, red in the high bits.
+The video and the plate arrive on two valid/ready streams with start-of-line
+and start-of-frame markers on the first transfer of a line and of a frame. The
+plate lines are written into a line buffer of four SRAM macros. Each video
+transfer is paired with the plate transfer of the same position in the same
+line, and both pixels of a transfer go through their own lane. A lane computes
+the backing level ratio, the matte, the reconstructed foreground and the flare
+correction. The output stream has no ready.
+
+.. table:: Units
+
+   ===================== ============================================================
+   module                function
+   ===================== ============================================================
+   keyer                 top level, marker pipeline, output register
+   keyer_input           input registers, pair and line counters, marker checks
+   keyer_plate_buffer    plate precompute, line buffer, flow control of both streams
+   keyer_lane            one pixel lane (``LANES`` copies)
+   keyer_level           backing level ratio
+   keyer_recip           normalize, seed and Newton-Raphson refine of a reciprocal
+   keyer_matte           gain and clip to a 12-bit alpha
+   keyer_recon           foreground reconstruction
+   keyer_flare           3 by 3 flare matrix and offset
+   keyer_flare_banks     region lookup, two coefficient banks, bank swap
+   keyer_ahb             AHB-Lite slave and register file on fab_clk
+   keyer_config_sync     four-phase crossings between fab_clk and vid_clk
+   keyer_sram_plate      wrapper of fakeram7_2048x39
+   keyer_sram_flare      wrapper of fakeram7_64x256
+   keyer_clock_gate      wrapper of ICGx1_ASAP7_75t_L
+   keyer_sync            two-stage level synchronizer
+   keyer_reset_sync      three-stage reset synchronizer
+   ===================== ============================================================
+
+Pipeline and latency
+--------------------
+
+The pipeline never stalls. Stage *k* is the register loaded at the *k*-th
+rising edge after the accepting edge (stage 0 is loaded at the accepting edge
+itself). The output register is stage 21, so an output transfer is sampled
+exactly ``L = 22`` rising edges after the edge at which its input transfer was
+accepted. The limit is 27.
+
+.. table:: Stages
+
+   ======= ====================================================== ==========================
+   stage   contents                                               unit
+   ======= ====================================================== ==========================
+   0       video pixels, markers, valid                           keyer_input
+   1       ``kc`` of each pixel, plate read address and enable    keyer_level, plate buffer
+   2       pixels and ``kc`` (plate macros read at this edge)     keyer_lane
+   3       plate word of each lane                                keyer_plate_buffer
+   4       plate ``kp``, normalized ``m``                         keyer_level, keyer_recip
+   5       ``E = 2^16 - m Y0``                                    keyer_recip
+   6       plate reciprocal ``Y1``                                keyer_recip
+   7       ``kc Y1``                                              keyer_level
+   8       ``A``                                                  keyer_level
+   9       ``A - clip``                                           keyer_matte
+   10      alpha                                                  keyer_matte
+   11      ``Q = 4096 - alpha``, alpha normalized                 keyer_recon, keyer_recip
+   12      ``Q P`` of each channel, alpha seed                    keyer_recon, keyer_recip
+   13      ``D`` of each channel, ``Ea``                          keyer_recon, keyer_recip
+   14      alpha reciprocal ``Y1a``                               keyer_recip
+   15      partial products of ``D Y1a``; flare bank address      keyer_recon, flare banks
+   16      ``D Y1a`` (flare bank read at this edge)               keyer_recon
+   17      foreground ``F``; coefficient word (bank multiplexer)  keyer_recon, flare banks
+   18      nine products ``m F``                                  keyer_flare
+   19      three sums with rounding                               keyer_flare
+   20      shift, offset and clamp                                keyer_flare
+   21      output register                                        keyer_lane, keyer
+   ======= ====================================================== ==========================
+
+Compared with the plan's budget of 21 cycles, the plate read takes one more
+cycle (both streams reach the macros at the same stage), the ratio multiply and
+the multiply by ``1 / alpha`` each take one more, and the reconstruction in
+parallel with ``1 / alpha`` takes four instead of six. No stage holds a
+multiplier wider than 16 by 16 bits or an adder tree of more than four
+operands.
+
+Every stage register of a lane loads only when its stage is valid, through a
+clock gate (``keyer_clock_gate``), so blanking stops the lane's clocks. Valid
+bits and markers have a reset. Data registers have none.
+
+Arithmetic
+----------
+
+All values are integers. ``>>`` is an arithmetic shift right (floor), and
+``clamp(x, lo, hi)`` limits ``x`` to the range. ``C`` is the video pixel and
+``P`` the plate pixel of the same position, both ``(r, g, b)`` with 10-bit
+channels.
+
+Reciprocal
+~~~~~~~~~~
+
+``keyer_recip`` approximates ``1 / v`` for an unsigned ``W``-bit ``v > 0``
+(``W`` is 10 for the plate level and 12 for alpha).
+
+1. Normalize. ``s`` is the number of leading zeros of ``v`` in ``W`` bits, and
+   ``m = v << s``, so bit ``W - 1`` of ``m`` is set.
+2. Seed. ``i = (m >> (W - 6)) & 31`` and ``Y0 = 32 + T[i]``, where
+   ``T[i] = min(31, (8257 + 2 i) / (130 + 4 i) - 32)`` (integer division), the
+   table of ``recip_seed`` in ``keyer_pkg``. ``Y0 / 64`` approximates the
+   reciprocal of ``m / 2^(W-1)`` at the centre of its interval.
+3. Refine (one Newton-Raphson step).
+   ``E = 2^(W+6) - m Y0`` and ``Y1 = (Y0 E) >> (W - 2)``.
+
+``Y1 / 2^13`` approximates ``2^(W-1) / m`` within 0.07% over every ``v``, and
+``Y1 <= 8192``. The reciprocal of ``v`` is ``Y1 2^s / 2^(W+12)``.
+
+Backing level
+~~~~~~~~~~~~~
+
+The key signal of a pixel is ``k = b - max(r, g)``, signed. ``kc`` is that of
+``C`` and ``kp`` that of ``P``.
+
+The plate's normalization shift and seed are computed on the write side and
+stored with the plate pixel (see Memories). A plate with ``kp <= 0`` has no
+backing level and is stored with the shift code 15. Otherwise the shift code is
+``s`` and the seed field is ``T[i]`` of ``kp`` with ``W = 10``. On the read
+side ``kp`` is formed again from the stored pixel, ``m = kp << s`` (10 bits),
+and the refine step gives ``Y1``.
+
+The ratio ``R`` (4096 is 1.0) is 0 when the shift code is 15 or ``kc <= 0``.
+Otherwise ``R = min(4096, (kc Y1) >> (10 - s))``. The backing fraction removed
+is ``A = 4096 - R``.
+
+Matte
+~~~~~
+
+With the settings ``clip`` (12 bits) and ``gain`` (16 bits, 0x1000 is 1.0),
+``alpha = clamp(((A - clip) gain) >> 12, 0, 4095)``. A zero or negative
+``A - clip`` gives alpha 0.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+The foreground ``F`` is on a 12-bit scale (a 10-bit value times 4). With the
+setting ``alpha_min``, ``F = (0, 0, 0)`` when ``alpha = 0`` or
+``alpha < alpha_min``. Otherwise, for each channel ``c``:
+
+- ``Q = 4096 - alpha``
+- ``D_c = 4096 C_c - Q P_c`` (signed, at most 23 bits)
+- ``F_c = 0`` when ``D_c <= 0``
+- else ``F_c = min(4095, (D_c Y1a) >> (22 - sa))``
+
+where ``Y1a`` and ``sa`` are the refine result and normalization shift of
+``keyer_recip`` for ``v = alpha`` and ``W = 12``. This is
+``4 (C - (1 - a) P) / a`` with ``a = alpha / 4096``.
+
+Flare
+~~~~~
+
+A region's coefficient word holds nine signed 16-bit coefficients ``m_ij``
+(0x4000 is 1.0; row ``i`` is the output channel and column ``j`` the input
+channel, in the order r, g, b) and three signed 16-bit offsets ``o_i`` in
+output units. For each output channel
+
+``out_i = clamp(((m_i0 F_r + m_i1 F_g + m_i2 F_b + 8192) >> 14) + o_i, 0, 4095)``
+
+The output pixel is ``{alpha, out_r, out_g, out_b}``, 48 bits.
+
+Streams and the plate line buffer
+---------------------------------
+
+Lines and frames
+~~~~~~~~~~~~~~~~
+
+A line has ``active_width`` transfers (a setting, 32 to ``4096 / LANES``). A
+frame has at least two lines. The first transfer of a line carries
+start-of-line, and the first transfer of a frame carries both start-of-frame
+and start-of-line. Each stream counts its transfers in a line, and the last
+transfer of a line is the one at index ``active_width - 1``.
+
+Line buffer
+~~~~~~~~~~~
+
+The buffer holds two plate lines, buffer 0 and buffer 1. Each has an even and
+an odd macro, so pixel ``x`` of a line is at address ``x / 2`` of the even
+(``x`` even) or odd macro. With ``LANES = 2`` a transfer writes and reads one
+address of both macros. With ``LANES = 1`` it uses the macro of its parity.
+
+Each buffer is empty, filling or complete, and carries the start-of-frame flag
+of its plate line. The plate fills one buffer at a time, alternating between
+them. A buffer becomes complete when the plate's last transfer of its line is
+accepted, and empty when the video's last transfer of that line is accepted.
+Each buffer carries its plate line's start-of-frame flag. The video reads the
+buffers in the same order. So a macro is never read and written in the same
+cycle, both streams address the macros at stage 2.
+
+Flow control
+~~~~~~~~~~~~
+
+``in_ready`` and ``plate_ready`` are flops. The block accepts a transfer at a
+rising edge where valid and ready are both 1. Every accepted transfer is
+registered in stage 0 and either processed or discarded, never held.
+
+- The plate is ready while the buffer that it writes is not complete. It may
+  take the first transfer of the next line in the cycle after the video's last
+  transfer of the released line is accepted.
+- The video is ready while the buffer that it reads is complete. It may take
+  the first transfer of a line in the cycle after the plate's last transfer of
+  that line is accepted. Its ready falls in the cycle after its last transfer
+  of a line is accepted unless the next buffer is complete by then.
+
+Each ready flop therefore takes into its next state the other stream's valid
+and its own valid, each ANDed with flop terms (the flopped last-transfer
+compare and the buffer state). When the plate runs exactly one line ahead, a
+line handover costs no cycle and both streams run at one transfer per cycle.
+
+Markers and resynchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A marker error is a transfer whose markers disagree with its position:
+
+- a plate transfer at index 0 without start-of-line, or at another index with
+  start-of-line or start-of-frame
+- a video transfer at index 0 without start-of-line, or whose start-of-frame
+  differs from the flag of the buffer that it reads, or at another index with
+  start-of-line or start-of-frame
+
+An error sets the sticky status bit of its stream (``VIDEO_ERROR`` or
+``PLATE_ERROR``), empties both buffers, and puts both streams into
+resynchronization. The transfer in error and every later one until the
+resynchronization ends are discarded, and a discarded transfer gives no output
+and no macro access. Transfers accepted before the error are processed.
+
+In resynchronization both readys are 1.
+
+- The plate discards its transfers until one carries start-of-frame and
+  start-of-line. That transfer ends the plate's resynchronization and starts a
+  line in buffer 0 with its start-of-frame flag.
+- The video discards its transfers until it accepts one with start-of-frame and
+  start-of-line at an edge before which buffer 0 already held a complete plate
+  line with its start-of-frame flag. That transfer ends the video's
+  resynchronization and is processed as the first of a frame.
+
+Because the video is still accepted while the plate catches up, a flush never
+stalls either stream, and the two streams restart on the same frame. A video
+reset ends in the same resynchronization (see Resets).
+
+Flare banks
+-----------
+
+Regions are an 8 by 8 grid. The seven column boundaries ``column_bound[i]``
+are in pairs of pixels and the seven row boundaries ``row_bound[i]`` in lines.
+For a transfer at pair index ``xp`` (the transfer index with ``LANES = 2``,
+the pixel index divided by 2 with ``LANES = 1``) in line ``y`` of its frame,
+the column is the number of ``i`` with ``xp >= column_bound[i]``, the row the
+number of ``i`` with ``y >= row_bound[i]``, and the region ``8 row + column``.
+Both pixels of a transfer share one region, so one read serves both lanes.
+
+``keyer_flare_banks`` counts ``xp`` and ``y`` from the markers of stage 14 and
+loads the region into the bank address register at stage 15. The active bank
+is read at the next edge, and the coefficient word is registered through the
+bank multiplexer at stage 17, where it feeds both lanes' flare stage. The
+bank select travels with each read to the multiplexer.
+
+One bank is active. The other is the shadow bank, which only the register port
+writes and reads. A swap is part of a settings update (see Settings). It takes
+effect when the first transfer of the frame that carries it passes stage 15,
+and that transfer already reads the new bank.
+
+Settings
+--------
+
+The settings are one set: ``active_width``, ``gain``, ``clip``,
+``alpha_min``, the seven column boundaries, the seven row boundaries, and the
+swap request (the ``settings_t`` of ``keyer_pkg``). Software writes the
+registers and then requests an update. The register port copies the registers
+into a held bus and offers it to the video domain. The offered set is captured
+when the next plate start-of-frame is accepted, so the plate's active width
+changes with that line. The set travels with that frame: the video takes it
+when it processes its own start-of-frame of that frame, and each stage of the
+pipeline loads the fields it uses when that start-of-frame passes it. Every
+pixel of a frame therefore uses one set, and the plate and video sides use the
+same active width for a frame. A plate start-of-frame with no update offered
+keeps the set and clears its swap request.
+
+An update without a swap is acknowledged when it is captured. An update with
+a swap is acknowledged when the swap takes effect. The register port shows
+the update (and the swap) pending until the acknowledge returns.
+
+Reset defaults
+~~~~~~~~~~~~~~
+
+``active_width`` 1920, ``gain`` 0x1000, ``clip`` 0, ``alpha_min`` 16,
+``column_bound[i] = 240 (i + 1)`` and ``row_bound[i] = 270 (i + 1)`` for
+``i = 0`` to 6, bank 0 active.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ========= =========================== ========== ==========================
+   clock     function                    func       shift
+   ========= =========================== ========== ==========================
+   vid_clk   streams, pipeline, macros   1.000 ns   10 ns
+   fab_clk   AHB-Lite and register file  2.500 ns   10 ns
+   ========= =========================== ========== ==========================
+
+The two clocks are asynchronous. In shift mode ``test_mode`` and ``scan_en``
+are 1 and both clocks come from their pins. In func mode both are 0.
+
+Video reset
+~~~~~~~~~~~
+
+``vid_rst_n`` passes a three-stage synchronizer whose stages have no reset,
+so both its assertion and its release are synchronous to vid_clk. Its output
+is the early reset, and one more flop gives the core reset. The early reset
+clears ``in_ready`` and ``plate_ready`` one cycle before the core reset clears
+the logic behind them, so no port accepts a transfer while that logic is in
+reset and no unsynchronized edge reaches any flop other than the first stage.
+A transfer accepted at the edge at which the readys are cleared is discarded.
+Every valid bit, handshake level and macro enable is cleared by the core
+reset. In test mode the pin bypasses the synchronizer.
+
+The minimum length of a video reset is 4 vid_clk cycles. A low level of 4
+cycles is sampled at three successive edges or more, so even if the first
+sample is metastable the core reset is asserted for at least two cycles, and
+one cycle clears every valid bit, level and enable. The fabric side sees the
+video domain not ready as a level that holds until the restore below, so its
+view needs no minimum. vid_clk must run during the reset.
+
+After a video reset the video domain waits with both readys at 0 until the
+register port has restored the last applied settings and the active bank
+(the restore). A settings update that was pending at the reset is applied
+with the restore. Both streams then resynchronize as after a marker error. The
+contents of the macros are kept. During a video reset ``out_valid`` is 0 and
+the register file keeps working, and a coefficient access gets an ERROR
+response.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``fab_rst_n`` is the AHB-Lite HRESETn, whose release the system synchronizes
+to fab_clk. It is used directly as a synchronous reset of the fabric domain,
+so a transfer in the first fab_clk cycle after its release is taken. It
+resets the register file, the held bus and the fabric side of every handshake
+to defaults, and drops every request. The video path keeps running on its
+last applied settings.
+
+The minimum length of a fabric reset is 2 fab_clk cycles. The request levels
+fall at the first edge of the reset. The video side sees a fall within three
+vid_clk cycles and drops its acknowledge a cycle later, so every acknowledge
+is low 4 ns after that edge, before the end of a 5 ns reset. The fabric side's
+acknowledge synchronizers reset to 1, so after the release no request starts
+until a low acknowledge has passed them.
+
+Both resets
+~~~~~~~~~~~
+
+When both domains are reset, the video domain waits for the restore until the
+fabric domain is out of reset. The restore then brings the defaults.
+
+Memories
+--------
+
+.. table:: Macros
+
+   ============= ================= ============= ===============================
+   instance      macro             words x bits  contents
+   ============= ================= ============= ===============================
+   line0_even    fakeram7_2048x39  2048 x 39     even pixels of buffer 0
+   line0_odd     fakeram7_2048x39  2048 x 39     odd pixels of buffer 0
+   line1_even    fakeram7_2048x39  2048 x 39     even pixels of buffer 1
+   line1_odd     fakeram7_2048x39  2048 x 39     odd pixels of buffer 1
+   bank0         fakeram7_64x256   64 x 256      coefficients, bank 0
+   bank1         fakeram7_64x256   64 x 256      coefficients, bank 1
+   ============= ================= ============= ===============================
+
+A plate word is ``{shift[3:0], seed[4:0], r, g, b}`` (bits 38:35, 34:30 and
+29:0). A coefficient word holds element ``k`` at bits ``16 k + 15`` to
+``16 k``, in the order ``m_00 m_01 m_02 m_10 m_11 m_12 m_20 m_21 m_22 o_0 o_1
+o_2``. Bits 255 to 192 are written as zero.
+
+The kit ships no Liberty and no simulation model for fakeram7_64x256. The
+project writes both, the Liberty by a script that gives it the figures of the
+kit's fakeram7_2048x39 view (218 ps clock to output, 50 ps setup and hold).
+Timing through every macro rests on typical-only views and is an estimate.

@@ -134,7 +134,7 @@ The key signal of a pixel is ``k = b - max(r, g)``, signed. ``kc`` is that of
 
 The plate's normalization shift and seed are computed on the write side and
 stored with the plate pixel (see Memories). A plate with ``kp <= 0`` has no
-backing level and is stored with the shift code 15. Otherwise the shift code is
+backing level and is stored with the shift code 15 and seed 0. Otherwise the shift code is
 ``s`` and the seed field is ``T[i]`` of ``kp`` with ``W = 10``. On the read
 side ``kp`` is formed again from the stored pixel, ``m = kp << s`` (10 bits),
 and the refine step gives ``Y1``.
@@ -239,23 +239,46 @@ A marker error is a transfer whose markers disagree with its position:
 
 An error sets the sticky status bit of its stream (``VIDEO_ERROR`` or
 ``PLATE_ERROR``), empties both buffers, and puts both streams into
-resynchronization. The transfer in error and every later one until the
-resynchronization ends are discarded, and a discarded transfer gives no output
-and no macro access. Transfers accepted before the error are processed.
+resynchronization. The transfer in error and every later one of its stream
+until the resynchronization ends are discarded. A discarded transfer gives no
+output and no macro access. Transfers accepted before the error are
+processed, and so is a transfer of the other stream accepted at the same edge.
 
-In resynchronization both readys are 1.
+Resynchronization pairs the next video frame that both streams can still
+deliver whole. A signed frame lead counts how far the plate is ahead in
+frames. At the flush it is set to 1 if a buffer held a plate line with
+start-of-frame that the video had not begun to read (a plate start-of-frame
+accepted at the same edge as the error counts too), minus 1 if the transfer in
+error is a video transfer with start-of-frame. Each plate start-of-frame then
+adds 1 and each video start-of-frame subtracts 1, and the lead saturates at
+-2 and 2. Transfers of the two streams at one edge are counted together.
 
 - The plate discards its transfers until one carries start-of-frame and
-  start-of-line. That transfer ends the plate's resynchronization and starts a
-  line in buffer 0 with its start-of-frame flag.
-- The video discards its transfers until it accepts one with start-of-frame and
-  start-of-line at an edge before which buffer 0 already held a complete plate
-  line with its start-of-frame flag. That transfer ends the video's
-  resynchronization and is processed as the first of a frame.
+  start-of-line and leaves the lead at 1 or more after it is counted. That
+  transfer starts a line in buffer 0 with its start-of-frame flag, and the
+  plate runs normally from then on.
+- The video is accepted and discarded with ``in_ready`` at 1, with two holds.
+  While the plate looks for its start-of-frame, ``in_ready`` is 0 whenever the
+  plate has accepted fewer than ``active_width`` transfers more than the
+  video. That difference is a running count over both streams, kept across a
+  flush and cleared by a video reset, so the plate stays at least a line
+  ahead and never needs to be more than a line ahead to release the video.
+  While the plate's line in buffer 0 is not yet complete and the lead is 1,
+  ``in_ready`` is 0, so the video cannot reach that frame's start before its
+  plate line.
+- The video ends its resynchronization with the transfer that carries
+  start-of-frame and start-of-line, brings the lead to 0, and meets buffer 0
+  complete with its flag before the accepting edge. That transfer is processed
+  as the first of a frame.
+- If a video start-of-frame brings the lead to 0 while buffer 0 is not
+  complete, the plate has fallen behind. Buffer 0 is emptied and both streams
+  resynchronize again with a lead of 0. No error bit is set for this.
 
-Because the video is still accepted while the plate catches up, a flush never
-stalls either stream, and the two streams restart on the same frame. A video
-reset ends in the same resynchronization (see Resets).
+In the common cases a flush costs at most the current frame and one more, the
+video is held for at most about two lines, and the plate is never held by the
+video while it looks for its start-of-frame, so a frame-buffer engine that
+stays a line ahead of the video can always reach it. A video reset ends in the
+same resynchronization, with a lead of 0 (see Resets).
 
 Flare banks
 -----------
@@ -293,7 +316,10 @@ when it processes its own start-of-frame of that frame, and each stage of the
 pipeline loads the fields it uses when that start-of-frame passes it. Every
 pixel of a frame therefore uses one set, and the plate and video sides use the
 same active width for a frame. A plate start-of-frame with no update offered
-keeps the set and clears its swap request.
+keeps the set and clears its swap request, but only once the video has taken
+the set captured before. A captured set that the video has not yet taken,
+for example after a flush, stays in place until the video takes it, so a swap
+is never lost.
 
 An update without a swap is acknowledged when it is captured. An update with
 a swap is acknowledged when the swap takes effect. The register port shows

@@ -166,8 +166,9 @@ Requests that meet
    CONTROL request while an update is pending                ignored
    settings update and a plate start-of-frame                the update is captured at the first plate start-of-frame
                                                              accepted after the request reaches vid_clk, within about
-                                                             3 fab_clk cycles of the CONTROL write; which of two close
-                                                             frames gets it is free, and a frame never mixes two sets
+                                                             3 fab_clk cycles of the CONTROL write, once the video has
+                                                             taken the set captured before; which of two close frames
+                                                             gets it is free, and a frame never mixes two sets
    swap and the first transfer of the frame                  that transfer reads the new bank
    STATUS write-one-to-clear and a new error                 the bit stays set
    video reset and the streams                               readys 0 from the first edge of the reset; the transfer

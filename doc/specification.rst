@@ -185,7 +185,7 @@ Lines and frames
 ~~~~~~~~~~~~~~~~
 
 A line has ``active_width`` transfers (a setting, 32 to ``4096 / LANES``). A
-frame has at least two lines. The first transfer of a line carries
+frame has at least four lines. The first transfer of a line carries
 start-of-line, and the first transfer of a frame carries both start-of-frame
 and start-of-line. Each stream counts its transfers in a line, and the last
 transfer of a line is the one at index ``active_width - 1``.
@@ -242,43 +242,50 @@ An error sets the sticky status bit of its stream (``VIDEO_ERROR`` or
 resynchronization. The transfer in error and every later one of its stream
 until the resynchronization ends are discarded. A discarded transfer gives no
 output and no macro access. Transfers accepted before the error are
-processed, and so is a transfer of the other stream accepted at the same edge.
+processed, and so is a transfer of the other stream accepted at the same
+edge. The markers of every accepted transfer, including discarded ones, still
+update that stream's line index.
 
-Resynchronization pairs the next video frame that both streams can still
-deliver whole. A signed frame lead counts how far the plate is ahead in
-frames. At the flush it is set to 1 if a buffer held a plate line with
-start-of-frame that the video had not begun to read (a plate start-of-frame
-accepted at the same edge as the error counts too), minus 1 if the transfer in
-error is a video transfer with start-of-frame. Each plate start-of-frame then
-adds 1 and each video start-of-frame subtracts 1, and the lead saturates at
--2 and 2. Transfers of the two streams at one edge are counted together.
+Resynchronization pairs the two streams again at the next frame that both can
+deliver whole. It uses the video's line index in its frame, counted in every
+mode from the markers of every accepted video transfer (0 at a transfer with
+start-of-frame, one more at each other transfer with start-of-line) and
+saturating at 2. A video reset sets it to 2.
 
 - The plate discards its transfers until one carries start-of-frame and
-  start-of-line and leaves the lead at 1 or more after it is counted. That
-  transfer starts a line in buffer 0 with its start-of-frame flag, and the
-  plate runs normally from then on.
+  start-of-line. If the video's line index is 2 at that edge, the video is at
+  least two lines into its frame, so its next start-of-frame belongs to this
+  plate frame. The transfer then starts a line in buffer 0 with its
+  start-of-frame flag and the plate runs normally from then on. Otherwise the
+  video has already begun this frame, and the plate discards the transfer and
+  goes on looking.
 - The video is accepted and discarded with ``in_ready`` at 1, with two holds.
-  While the plate looks for its start-of-frame, ``in_ready`` is 0 whenever the
-  plate has accepted fewer than ``active_width`` transfers more than the
-  video. That difference is a running count over both streams, kept across a
-  flush and cleared by a video reset, so the plate stays at least a line
-  ahead and never needs to be more than a line ahead to release the video.
-  While the plate's line in buffer 0 is not yet complete and the lead is 1,
-  ``in_ready`` is 0, so the video cannot reach that frame's start before its
-  plate line.
-- The video ends its resynchronization with the transfer that carries
-  start-of-frame and start-of-line, brings the lead to 0, and meets buffer 0
-  complete with its flag before the accepting edge. That transfer is processed
-  as the first of a frame.
-- If a video start-of-frame brings the lead to 0 while buffer 0 is not
-  complete, the plate has fallen behind. Buffer 0 is emptied and both streams
-  resynchronize again with a lead of 0. No error bit is set for this.
+  After the plate has discarded a start-of-frame because the video had begun
+  that frame, ``in_ready`` is 0 until the plate has accepted
+  ``active_width`` more transfers, so the plate gets ahead of the video. While
+  the plate's line in buffer 0 is not yet complete, ``in_ready`` is 0, so the
+  video cannot reach its start-of-frame before its plate line.
+- The video ends its resynchronization with its first transfer that carries
+  start-of-frame and start-of-line after the plate has started buffer 0, if
+  buffer 0 held its complete line before the accepting edge. That transfer is
+  processed as the first of a frame.
+- If that transfer meets buffer 0 not yet complete, the plate has fallen
+  behind. Buffer 0 is emptied, the plate looks for its start-of-frame again,
+  and the video is held as after a discarded plate start-of-frame. No error
+  bit is set for this.
 
-In the common cases a flush costs at most the current frame and one more, the
-video is held for at most about two lines, and the plate is never held by the
-video while it looks for its start-of-frame, so a frame-buffer engine that
-stays a line ahead of the video can always reach it. A video reset ends in the
-same resynchronization, with a lead of 0 (see Resets).
+A frame has at least four lines, so that the plate, normally a line ahead,
+meets its start-of-frame while the video is two or more lines into the frame
+before. A flush costs the current frame and at most one more. The video is
+held for at most about two lines, and never while the plate looks for its
+start-of-frame except for one line after a discarded plate start-of-frame,
+which a frame-buffer engine that stays a line ahead of the video can always
+deliver. A video reset ends in the same resynchronization.
+
+A short plate line is found at the next plate start-of-line. A plate source
+that holds that start-of-line back until the video has begun the short line
+stalls both streams until a reset, because the video waits for the line to
+complete.
 
 Flare banks
 -----------

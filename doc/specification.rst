@@ -250,7 +250,8 @@ Resynchronization pairs the two streams again at the next frame that both can
 deliver whole. It uses the video's line index in its frame, counted in every
 mode from the markers of every accepted video transfer (0 at a transfer with
 start-of-frame, one more at each other transfer with start-of-line) and
-saturating at 2. A video reset sets it to 2.
+saturating at 2. A video reset sets it to 2. The index that a plate transfer
+sees includes the video transfer accepted at the same edge.
 
 - The plate discards its transfers until one carries start-of-frame and
   start-of-line. If the video's line index is 2 at that edge, the video is at
@@ -262,9 +263,12 @@ saturating at 2. A video reset sets it to 2.
 - The video is accepted and discarded with ``in_ready`` at 1, with two holds.
   After the plate has discarded a start-of-frame because the video had begun
   that frame, ``in_ready`` is 0 until the plate has accepted
-  ``active_width`` more transfers, so the plate gets ahead of the video. While
+  ``active_width`` transfers counted from that start-of-frame, so the plate
+  gets a line ahead of the video. While
   the plate's line in buffer 0 is not yet complete, ``in_ready`` is 0, so the
-  video cannot reach its start-of-frame before its plate line.
+  video cannot reach its start-of-frame before its plate line. The holds are
+  set from the stage-0 registers, so each takes effect from the second edge
+  after the plate transfer that starts it.
 - The video ends its resynchronization with its first transfer that carries
   start-of-frame and start-of-line after the plate has started buffer 0, if
   buffer 0 held its complete line before the accepting edge. That transfer is
@@ -276,7 +280,7 @@ saturating at 2. A video reset sets it to 2.
 
 A frame has at least four lines, so that the plate, normally a line ahead,
 meets its start-of-frame while the video is two or more lines into the frame
-before. A flush costs the current frame and at most one more. The video is
+before. A flush costs the frame of the transfer in error and at most one more. The video is
 held for at most about two lines, and never while the plate looks for its
 start-of-frame except for one line after a discarded plate start-of-frame,
 which a frame-buffer engine that stays a line ahead of the video can always

@@ -101,8 +101,8 @@ Unused bits read 0 and ignore writes.
 Every other offset below 0x800 (0x00C, 0x03C, and 0x05C to 0x7FC) is
 unmapped.
 
-A write to ACTIVE_WIDTH stores the value limited to the range 32 to
-``4096 / LANES``.
+A write to ACTIVE_WIDTH takes bits 12:0 and stores them limited to the range
+32 to ``4096 / LANES``.
 
 Writing CONTROL with bit 0 or bit 1 set requests a settings update, which
 carries a bank swap if bit 1 is set. The write is ignored while an update is
@@ -114,12 +114,29 @@ bank that the video domain reads once every acknowledged update has taken
 effect. VIDEO_NOT_READY is 1 while the video domain is in reset or waits for
 its restore, as seen through a synchronizer.
 
+A CONTROL write also fixes the order of the next coefficient access. After a
+write with SWAP the next access gets ERROR. After a write with UPDATE alone,
+the next access waits until the update has been sent, so a stream of accesses
+never holds an update back. A CONTROL write in the cycle in which the previous
+update is acknowledged is accepted.
+
+After a fabric reset alone the registers, ACTIVE_BANK and CONTROL read their
+defaults, while the video keeps its applied settings and bank until software
+requests an update. A later video reset then restores the defaults and bank 0.
+
 A coefficient row of region ``r`` has eight words. Word ``w`` (0 to 5) holds
 element ``2 w`` in bits 15:0 and element ``2 w + 1`` in bits 31:16, in the
 element order of the specification's Memories section. Words 6 and 7 read 0
 and ignore writes. A write to words 0 to 4 goes into a staging row. A write
 to word 5 completes the staging row and commits it to region ``r`` of the
-shadow bank. A read returns the word stored in the shadow bank.
+shadow bank. A write to words 0 to 4 waits only while a commit is in flight,
+and a write to word 5 waits until the channel is idle. The commit is posted:
+it is answered OKAY at once, and a video reset that follows can still lose it.
+A read returns the word stored in the shadow bank. Words 6 and 7 answer a read
+with 0 after one wait state and a write with OKAY and no wait state, and get
+ERROR under the same conditions as the other words. Each channel stays busy
+for 4 fab_clk cycles after its request ends and after a fabric reset, so that
+an acknowledge that a reset cut short is never taken for the next request.
 
 AHB-Lite behaviour
 ------------------

@@ -392,8 +392,10 @@ Fabric reset
 ``fab_rst_n`` is the AHB-Lite HRESETn, whose release the system synchronizes
 to fab_clk. It is used directly as a synchronous reset of the fabric domain,
 so a transfer in the first fab_clk cycle after its release is taken. It
-resets the register file, the held bus and the fabric side of every handshake
-to defaults, and drops every request. The video path keeps running on its
+resets the register file and the fabric side of every handshake, and drops
+every request. The held bus has no reset, so it stays stable under a request
+that the video side may still see, and the first restore after a fabric reset
+sends the defaults. The video path keeps running on its
 last applied settings.
 
 The minimum length of a fabric reset is 2 fab_clk cycles. The request levels

@@ -66,35 +66,41 @@ accepted. The limit is 27.
    stage   contents                                               unit
    ======= ====================================================== ==========================
    0       video pixels, markers, valid                           keyer_input
-   1       ``kc`` of each pixel, plate read address and enable    keyer_level, plate buffer
-   2       pixels and ``kc`` (plate macros read at this edge)     keyer_lane
+   1       pixels again, after the run across the plate macros;   keyer_lane,
+           plate read address and enable                          plate buffer
+   2       ``kc`` of each pixel (plate macros read at this edge)  keyer_level
    3       plate word of each lane                                keyer_plate_buffer
    4       plate ``kp``, normalized ``m``                         keyer_level, keyer_recip
-   5       ``E = 2^16 - m Y0``                                    keyer_recip
+   5       low ``W + 1`` bits of ``m Y0``                         keyer_recip
    6       plate reciprocal ``Y1``                                keyer_recip
    7       ``kc Y1``                                              keyer_level
-   8       ``A``                                                  keyer_level
-   9       ``A - clip``                                           keyer_matte
+   8       ``A - clip``, limited at 0                             keyer_matte
+   9       two partial products of ``(A - clip) gain``            keyer_matte
    10      alpha                                                  keyer_matte
    11      ``Q = 4096 - alpha``, alpha normalized                 keyer_recon, keyer_recip
    12      ``Q P`` of each channel, alpha seed                    keyer_recon, keyer_recip
-   13      ``D`` of each channel, ``Ea``                          keyer_recon, keyer_recip
+   13      ``D`` of each channel, low bits of ``ma Y0a``          keyer_recon, keyer_recip
    14      alpha reciprocal ``Y1a``                               keyer_recip
    15      partial products of ``D Y1a``; flare bank address      keyer_recon, flare banks
    16      ``D Y1a`` (flare bank read at this edge)               keyer_recon
    17      foreground ``F``; coefficient word (bank multiplexer)  keyer_recon, flare banks
-   18      nine products ``m F``                                  keyer_flare
-   19      three sums with rounding                               keyer_flare
-   20      shift, offset and clamp                                keyer_flare
+   18      products of each coefficient with the two halves of F  keyer_flare
+   19      two sums of each row, with rounding and offset         keyer_flare
+   20      combined sum, shift and clamp                          keyer_flare
    21      output register                                        keyer_lane, keyer
    ======= ====================================================== ==========================
 
+Because ``m Y0`` lies within ``2^W`` of ``2^(W+5)`` for every valid ``v``,
+only its low ``W + 1`` bits are formed in stage 5 (and 13), and the refine
+step restores the rest. The results are those of the Arithmetic section.
+
 Compared with the plan's budget of 21 cycles, the plate read takes one more
-cycle (both streams reach the macros at the same stage), the ratio multiply and
-the multiply by ``1 / alpha`` each take one more, and the reconstruction in
-parallel with ``1 / alpha`` takes four instead of six. No stage holds a
-multiplier wider than 16 by 16 bits or an adder tree of more than four
-operands.
+cycle (both streams reach the macros at the same stage, and the pixels are
+registered once more after crossing the plate macros), the matte takes three
+instead of two, the multiply by ``1 / alpha`` takes one more, and the
+reconstruction in parallel with ``1 / alpha`` takes four instead of six. No
+stage holds a multiplier wider than 16 by 16 bits or an adder tree of more
+than four operands.
 
 Every stage register of a lane loads only when its stage is valid, through a
 clock gate (``keyer_clock_gate``), so blanking stops the lane's clocks. Valid

@@ -17,14 +17,15 @@ package keyer_pkg;
 
   localparam int SETTINGS_BITS = $bits(settings_t);
 
-  localparam settings_t SETTINGS_DEFAULT = '{
-    swap:         1'b0,
-    row_bound:    {12'd1890, 12'd1620, 12'd1350, 12'd1080, 12'd810, 12'd540, 12'd270},
-    column_bound: {11'd1680, 11'd1440, 11'd1200, 11'd960, 11'd720, 11'd480, 11'd240},
-    alpha_min:    12'd16,
-    clip:         12'd0,
-    gain:         16'h1000,
-    active_width: 13'd1920
+  // a concatenation in field order, since Icarus reads no named pattern here
+  localparam settings_t SETTINGS_DEFAULT = {
+    1'b0,
+    {12'd1890, 12'd1620, 12'd1350, 12'd1080, 12'd810, 12'd540, 12'd270},
+    {11'd1680, 11'd1440, 11'd1200, 11'd960, 11'd720, 11'd480, 11'd240},
+    12'd16,
+    12'd0,
+    16'h1000,
+    13'd1920
   };
 
   // reciprocal seed, 0.5 + seed / 64 approximates 1 / (1 + (index + 0.5) / 32)

@@ -442,3 +442,71 @@ The kit ships no Liberty and no simulation model for fakeram7_64x256. The
 project writes both, the Liberty by a script that gives it the figures of the
 kit's fakeram7_2048x39 view (218 ps clock to output, 50 ps setup and hold).
 Timing through every macro rests on typical-only views and is an estimate.
+
+Floorplan
+---------
+
+The die is a rectangle, wider than tall. The core is sized from the
+synthesized netlist at a starting utilization of 54%, counted as cells
+(with the area that the scan flops add) and macros over the core area. The
+plate macros are 166.6 um tall, so the core height lies between 175 and
+190 um, and it is chosen with the width so that the aspect lands near 1.45
+and always between 1.3 and 1.6. ``flow/floorplan.py`` derives both and prints
+the derivation.
+
+.. table:: Outline (trial netlist, LANES = 2)
+
+   ========================= ===============================================
+   quantity                  value
+   ========================= ===============================================
+   standard cells            6,684.6 um2, and 453.0 um2 more for scan flops
+   macros                    4 x 3,353.9 + 2 x 1,556.1 = 16,660.1 um2
+   core area                 (6,684.6 + 453.0 + 16,660.1) / 0.54 = 44,070 um2
+   core                      251.91 x 174.96 um, aspect 1.440
+   die                       256.23 x 179.28 um, 2.16 um margin, aspect 1.429
+   ========================= ===============================================
+
+The data flows from west to east. The video and plate pins sit on the west
+edge, with a band of 25 um that holds the input registers and the plate
+precompute. The four plate macros stand upright next to it in two
+face-to-face pairs, the even pair and then the odd pair, each sharing a
+channel of 20 um that holds its write data, address, read capture and line
+select. The even macros are oriented so that their read pins lie in the
+south half, and the odd macros so that theirs lie in the north half, each
+toward its lane. The lanes run west to east between the plate macros and the
+flare banks, lane 0 in the south half and lane 1 in the north half. The two
+flare banks stand in the east part at mid-height with their pins facing
+west, the lower one flipped so that both banks' read pins meet at the middle
+line, where the bank multiplexer feeds both lanes. The output registers and
+pins sit on the east edge, lane 0 in the south half. The AHB pins and
+fab_clk sit on the north edge, with the fabric logic under them, and
+vid_clk, the scan pins and ``test_mode`` on the south edge, vid_clk at the x
+of the video sinks' centroid.
+
+Each macro keeps a halo wide enough for the five or so hold buffers that
+each of its inputs needs, and the channels between macros carry soft
+placement blockages at their mouths. The macros are placed on rows whose y
+puts their M4 pins on the M4 tracks.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, an M5 and M6 mesh over the core and the
+macros (landing on the macros' M4 supply pins), and M8 and M9 straps that
+carry the block's supply pins. Signals route on M2 to M7. Sign-off feeds each
+rail at the chip's bump positions over the block, which *Illampu-KEY
+integration notes* state, and the static drop stays under 3% of the supply on
+each rail, taking 5 mW for each fakeram7_2048x39 and 4 mW for each
+fakeram7_64x256.
+
+Clock trees
+~~~~~~~~~~~
+
+The vid_clk tree is built on M5 and above from a single root near its pin,
+with the macro clock pins moved onto the register tree after the tree is
+built. It reaches every sink (flip-flops, clock gates and macro clock pins)
+within 350 ps of the pin at every corner, with 80 ps of skew. LVT is the base
+Vt of flip-flops and clock buffers, and SLVT is used only by repair, for at
+most 32% of the instances. The fab_clk tree is built alongside. The scan
+chains are stitched by location, 14 on vid_clk and 2 on fab_clk, with the
+three reset synchronizer stages left out.

@@ -1,0 +1,100 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LANES ?= 2
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+KEYER_ROOT := $(CURDIR)
+FLOW_BUILD ?= $(KEYER_ROOT)/build/flow$(if $(filter-out 2,$(LANES)),/lanes$(LANES))
+RTL_FILES ?= $(KEYER_ROOT)/rtl/keyer_pkg.sv $(filter-out %/keyer_pkg.sv,$(sort $(wildcard $(KEYER_ROOT)/rtl/*.sv)))
+SDC ?= $(KEYER_ROOT)/constraints/keyer_func.sdc
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+DONT_USE_CELLS := $(shell awk 'NF {print $$1}' flow/dont_use.txt)
+
+RESULTS := $(FLOW_BUILD)/results
+FLOORPLAN_LEFS := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_2048x39.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(KEYER_ROOT)/flow/config.mk \
+  KEYER_ROOT=$(KEYER_ROOT) FLOW_BUILD=$(FLOW_BUILD) LANES=$(LANES) \
+  RTL_FILES="$(RTL_FILES)" SDC=$(SDC) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(RESULTS) LOG_DIR=$(FLOW_BUILD)/logs \
+  REPORTS_DIR=$(FLOW_BUILD)/reports OBJECTS_DIR=$(FLOW_BUILD)/objects $(ORFS_ARGS)
+
+# a stage reruns when the hash of its inputs and of the stage before it changes
+hash = $(firstword $(shell { echo '$(2)'; cat $(1); } | sha256sum))
+
+synth_hash := $(call hash,$(RTL_FILES) $(SDC) flow/config.mk flow/settings/synth.mk flow/synth.tcl flow/dont_use.txt flow/views/fakeram_liberty.py,$(LANES) $(ORFS_ARGS))
+floorplan_hash := $(call hash,flow/settings/floorplan.mk flow/floorplan.py flow/cell_count.py flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl,$(synth_hash))
+place_hash := $(call hash,flow/settings/place.mk flow/scan_stitch.tcl flow/pins.tcl,$(floorplan_hash))
+
+stamp = $(FLOW_BUILD)/stamps/$(1).$($(1)_hash)
+stages = synth floorplan place
+clear_from = rm -f $(foreach s,$(wordlist $(1),$(words $(stages)),$(stages)),$(FLOW_BUILD)/stamps/$(s).*)
+
+.PHONY: synth floorplan place place-report place-check views orfs test-floorplan test-place-check clean-flow
+
+synth: $(call stamp,synth)
+floorplan: $(call stamp,floorplan)
+place: $(call stamp,place)
+
+views: $(FLOW_BUILD)/views/fakeram7_64x256.lib
+
+$(FLOW_BUILD)/views/fakeram7_64x256.lib: flow/views/fakeram_liberty.py $(KIT_DIR)/lef/fakeram7_64x256.lef
+	$(PYTHON) flow/views/fakeram_liberty.py --template $(KIT_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+	  --lef $(KIT_DIR)/lef/fakeram7_64x256.lef --macro fakeram7_64x256 --output $@
+
+$(call stamp,synth): | $(FLOW_BUILD)/views/fakeram7_64x256.lib
+	$(call clear_from,1)
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) $(RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/cell_count.py $(RESULTS)/1_2_yosys.v --lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  | tee $(FLOW_BUILD)/reports/synth_cells.txt
+	mkdir -p $(dir $@)
+	touch $@
+
+$(call stamp,floorplan): $(call stamp,synth)
+	$(call clear_from,2)
+	$(PYTHON) flow/floorplan.py $(RESULTS)/1_2_yosys.v --output $(FLOW_BUILD)/floorplan --lef $(FLOORPLAN_LEFS) \
+	  | tee $(FLOW_BUILD)/reports/floorplan_derivation.txt
+	. $(FLOW_BUILD)/floorplan.env && $(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-floorplan
+	touch $@
+
+$(call stamp,place): $(call stamp,floorplan)
+	$(call clear_from,3)
+	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	touch $@
+
+# timing at the slow corner and a picture of the placed database as it stands, without rebuilding it
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/place_image.tcl
+
+# constraints, endpoints, macros and supplies of the placed database as it stands
+PLACE_CHECK_SDC ?= $(SDC)
+place-check:
+	cd $(KEYER_ROOT) && $(ORFS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=place_check \
+	  PLACE_CHECK_SDC=$(abspath $(PLACE_CHECK_SDC))
+
+# a constraint that matches nothing must fail the placed database
+test-place-check:
+	! $(MAKE) --no-print-directory place-check PLACE_CHECK_SDC=tests/cases/place_check/unmatched.sdc > $(FLOW_BUILD)/test_place_check.log 2>&1
+	grep "FAIL sdc: .*in_payload" $(FLOW_BUILD)/test_place_check.log
+
+# a netlist too small for the outline rules must stop the floorplan
+test-floorplan:
+	mkdir -p $(FLOW_BUILD)/test
+	! $(PYTHON) flow/floorplan.py tests/cases/floorplan_small/1_2_yosys.v --output $(FLOW_BUILD)/test/floorplan_small \
+	  --lef $(FLOORPLAN_LEFS) 2> $(FLOW_BUILD)/test/floorplan_small.err
+	grep "aspect .* outside" $(FLOW_BUILD)/test/floorplan_small.err
+
+# one ORFS step without the stamps, for example make orfs STEP=do-2_2_floorplan_macro
+orfs:
+	if [ -f $(FLOW_BUILD)/floorplan.env ]; then . $(FLOW_BUILD)/floorplan.env; fi; \
+	$(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" $(STEP)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,2 @@
+# cells that repair adds have no supply connections until the rules are applied again
+global_connect

@@ -1,0 +1,92 @@
+include = "signoff/keyer.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_2_yosys.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/keyer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/keyer_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "build/flow/views/fakeram7_64x256.lib"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["vid_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "asynchronous video reset, sampled by the three-stage reset synchronizer"
+
+# register names are the synthesized netlist's, which takes some from the ports they drive
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.fab_set_request_q_reg", "u_ahb.write_flight_q_reg", "u_config_sync.fab_read_request_q_reg", "u_config_sync.fab_video_error_acknowledge_q_reg", "u_config_sync.fab_plate_error_acknowledge_q_reg"]
+to = ["u_config_sync.u_set_request_sync.stage1_q_reg", "u_config_sync.u_write_request_sync.stage1_q_reg", "u_config_sync.u_read_request_sync.stage1_q_reg", "u_config_sync.u_video_error_acknowledge_sync.stage1_q_reg", "u_config_sync.u_plate_error_acknowledge_sync.stage1_q_reg"]
+gated_by = ["u_reset_sync.core_q_reg"]
+reason = "four-phase request and acknowledge levels from fab_clk (synthesis merges the write request into write_flight_q), each through a two-stage keyer_sync that the video core reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.u_set_acknowledge_sync.d_reg", "u_config_sync.u_write_acknowledge_sync.d_reg", "u_config_sync.u_read_acknowledge_sync.d_reg", "u_config_sync.u_video_error_request_sync.d_reg", "u_config_sync.u_plate_error_request_sync.d_reg", "u_config_sync.u_video_not_ready_sync.d_reg"]
+to = ["u_config_sync.u_set_acknowledge_sync.stage1_q_reg", "u_config_sync.u_write_acknowledge_sync.stage1_q_reg", "u_config_sync.u_read_acknowledge_sync.stage1_q_reg", "u_config_sync.u_video_error_request_sync.stage1_q_reg", "u_config_sync.u_plate_error_request_sync.stage1_q_reg", "u_config_sync.u_video_not_ready_sync.stage1_q_reg"]
+gated_by = ["fab_rst_n"]
+reason = "four-phase levels and the video-not-ready status from vid_clk, each through a two-stage keyer_sync that the fabric reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fab_set[*]_reg", "u_flare_banks.restore_bank_reg", "u_config_sync.vid_set_restore_reg", "fab_write_row[*]_reg", "fab_write_region[*]_reg", "fab_read_region[*]_reg", "fab_read_word[*]_reg"]
+reason = "the held settings, coefficient row and read address stay on fab_clk from the request until the acknowledge, and the video side takes them only behind its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fab_read_data[*]_reg"]
+reason = "the coefficient word is held on vid_clk while the read acknowledge is high, and the fabric side takes it only behind its acknowledge synchronizer"
+
+[power]
+workload = "test=workload"
+# the chip's bumps over the block: 50 um apart on each rail, VSS offset 25 um from VDD in x and y
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0],
+  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0],
+  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0],
+  ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0],
+  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0],
+  ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0],
+]
+
+# the floorplan check, on a copy with one plate macro turned and on settings that route up to M8
+[[fault]]
+name = "turned_plate_macro"
+build = "openroad -python -no_splash -exit tests/faults/rotate_macro.py build/flow/results/3_place.odb build/flow/results/3_place.odb"
+command = "openroad -python -no_splash -exit checks/floorplan_check.py build/flow/results/3_place.odb"
+says = "line1_odd read pins in the south half"
+needs = ["build/flow/results/3_place.odb", "build/flow/results/2_1_floorplan.odb"]
+
+[[fault]]
+name = "routing_above_m7"
+build = "python3 tests/faults/routing_layer.py flow/config.mk flow/config.mk"
+command = "openroad -python -no_splash -exit checks/floorplan_check.py build/flow/results/3_place.odb"
+says = "MAX_ROUTING_LAYER M8"
+needs = ["build/flow/results/3_place.odb", "build/flow/results/2_1_floorplan.odb"]

@@ -440,9 +440,12 @@ module keyer_ahb
   end
 
   // coefficient staging row and channel requests
-  always_ff @(posedge fab_clk) begin
-    if (coefficient_write) begin
-      row_q[32 * address_q[4:2] +: 32] <= ahb_hwdata;
+  // one enable a word, since Yosys reads a variable part-select base of a product too narrow
+  for (genvar word = 0; word < 6; word++) begin : g_row_word
+    always_ff @(posedge fab_clk) begin
+      if (coefficient_write && address_q[4:2] == 3'(word)) begin
+        row_q[32 * word +: 32] <= ahb_hwdata;
+      end
     end
   end
 

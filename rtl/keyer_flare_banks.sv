@@ -285,14 +285,15 @@ module keyer_flare_banks #(
   assign coefficients = coefficients_q;
 
   // coefficient read word
-  logic [255:0] shadow_data;
-  logic [31:0]  read_data_q;
+  logic [7:0][31:0] shadow_words;
+  logic [31:0]      read_data_q;
 
-  assign shadow_data = read_bank_q ? bank_data[1] : bank_data[0];
+  assign shadow_words = read_bank_q ? bank_data[1] : bank_data[0];
 
+  // an array index, since Yosys reads a variable part-select base of a product too narrow
   always_ff @(posedge clk) begin
     if (read_sampled_q) begin
-      read_data_q <= shadow_data[32*read_word_q +: 32];
+      read_data_q <= shadow_words[read_word_q];
     end
   end
 

@@ -146,10 +146,14 @@ module keyer_tb;
   // reset samples of the three-stage synchronizer and its core flop
 
   logic [3:0] reset_samples = '0;
+  real early_reset_time = -1.0;
 
   always @(posedge vid_clk) begin
     vid_edge++;
     reset_samples = {reset_samples[2:0], vid_rst_n};
+    if (!reset_samples[2] && reset_samples[3]) begin
+      early_reset_time = $realtime;
+    end
   end
 
   // stream sources
@@ -294,6 +298,7 @@ module keyer_tb;
   int plate_error_count = 0;
   real error_time [2] = '{-1.0, -1.0};
   int restore_count = 0;
+  real restore_time = -1.0;
   real video_release_time = 0.0;
   int processed_count = 0;
   int discarded_video = 0;
@@ -920,6 +925,7 @@ module keyer_tb;
                      video_release_time));
     end
     restore_count++;
+    restore_time = t - vid_period;
     bank_change_time = t;
     vnr_ready_from = t + 5.0 * fab_period + 3.0 * vid_period;
     if (update_state == STATE_CERTAIN) begin
@@ -1029,15 +1035,18 @@ module keyer_tb;
         end
       end
       MODE_RESTORE: begin
-        if (early_now) begin
-          video_mode = MODE_RESET;
-        end else if (in_ready || plate_ready) begin
+        // a restore that completes at the edge where a new early reset is asserted still raises the readys,
+        // which clear at the next edge as in any reset from the running state
+        if (in_ready || plate_ready) begin
           if (!(in_ready && plate_ready)) begin
             fail($sformatf("after the restore in_ready %0d and plate_ready %0d did not rise together", in_ready,
                            plate_ready));
           end
           restore(t);
           video_mode = MODE_RUN;
+          reset_starts = early_now;
+        end else if (early_now) begin
+          video_mode = MODE_RESET;
         end else begin
           restore_wait++;
           if (restore_wait == 600) begin
@@ -2954,6 +2963,21 @@ module keyer_tb;
       end
       ahb_wait_all();
 
+      // a commit right behind a read of its own region, the staging row written before the read
+      for (int k = 0; k < 8; k++) begin
+        r = $urandom_range(63);
+        row = random_row();
+        for (int w = 0; w < 5; w++) begin
+          void'(ahb_post(request(COEFF_BASE + 12'(32 * r + 4 * w), 1, row[32 * w +: 32])));
+        end
+        void'(ahb_post(request(COEFF_BASE + 12'(32 * r + 4 * $urandom_range(7)), 0)));
+        void'(ahb_post(request(COEFF_BASE + 12'(32 * r + 20), 1, row[191:160])));
+        for (int w = 0; w < 8; w++) begin
+          void'(ahb_post(request(COEFF_BASE + 12'(32 * r + 4 * w), 0)));
+        end
+      end
+      ahb_wait_all();
+
       // words 6 and 7
       r = $urandom_range(63);
       write_register(COEFF_BASE + 12'(32 * r + 24), $urandom);
@@ -2971,6 +2995,21 @@ module keyer_tb;
 
 
     // video reset
+
+    // the restore after a reset that cuts a waiting settings request has a lower bound, since that request
+    // falls at least two fab_clk edges after the second stage of the reset synchronizer, its channel then stays
+    // busy for 4 fab_clk cycles, and the restore request passes a two-stage synchronizer
+    static function void check_restore_after_abort(string what);
+      real earliest;
+      earliest = early_reset_time - vid_period + 6.0 * fab_period + 2.0 * vid_period;
+      if (verbose) begin
+        note($sformatf("%s: restore %0.1f ns after the early reset", what, restore_time - early_reset_time));
+      end
+      if (restore_time < earliest - 0.001) begin
+        fail($sformatf("%s: the restore raised the readys %0.1f ns after the early reset, at least %0.1f ns expected",
+                       what, restore_time - early_reset_time, earliest - early_reset_time));
+      end
+    endfunction
 
     static task test_video_reset();
       settings_t s;
@@ -3010,22 +3049,50 @@ module keyer_tb;
         read_register(REG_STATUS, data);
       end
 
-      // a pending update with a swap is applied with the restore
-      wait_update_idle();
-      s = grid_settings(32, 4);
-      write_settings(s, 1);
-      request_update(1, 1, 0);
-      fab_cycles(20);
-      read_register(REG_CONTROL, data);
-      wait_vid_phase();
-      video_reset(4.0 * vid_period);
-      wait_restored();
-      wait_update_idle();
-      push_frame(32, 4);
-      push_frame(32, 4);
-      wait_drained();
-      fab_cycles(20);
-      read_register(REG_STATUS, data);
+      // a pending update with a swap is applied with the restore, at several phases of fab_clk
+      for (int k = 0; k < 6; k++) begin
+        wait_update_idle();
+        repair_shadow();
+        s = grid_settings(32, 4);
+        write_settings(s, 1);
+        request_update(1, 1, 0);
+        fab_cycles(20);
+        read_register(REG_CONTROL, data);
+        if (data[1:0] != 2'b11) begin
+          fail($sformatf("CONTROL reads %08h with a swap pending and no frame", data));
+        end
+        shift_fab_phase(0.4 * real'(k) + 0.1 * real'($urandom_range(3)));
+        wait_vid_phase();
+        video_reset(4.0 * vid_period);
+        wait_restored();
+        check_restore_after_abort("a reset while an update with a swap waits");
+        wait_update_idle();
+        push_frame(32, 4);
+        push_frame(32, 4);
+        wait_drained();
+        fab_cycles(20);
+        read_register(REG_STATUS, data);
+      end
+
+      // a second reset stepped across the restore of the first and the cycles after it
+      for (int k = 0; k < 16; k++) begin
+        if (k % 4 == 1) begin
+          wait_update_idle();
+          repair_shadow();
+          write_settings(grid_settings(32, 4), 1);
+          request_update(k % 8 == 1, 0, 0);
+          fab_cycles(20);
+        end
+        wait_vid_phase();
+        video_reset(4.0 * vid_period);
+        #(2.0 * real'(k) + real'($urandom_range(1000)) / 1000.0);
+        video_reset(4.0 * vid_period);
+        recover(0);
+        wait_update_idle();
+        push_frame(32, 4);
+        push_frame(32, 4);
+        wait_drained();
+      end
 
       // both streams offered from the first cycle after the release: the video's start-of-frame at the
       // plate's edge, so the plate discards its own, and then a cycle after it, so the plate falls behind

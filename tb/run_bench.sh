@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 kit=$FLOW_HOME/platforms/asap7/verilog
 period_ns=${PERIOD_NS:-1.0}
 mkdir -p "$build/models" "$build/logs"
@@ -42,9 +42,9 @@ fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=("+test=workload" "+test=handover" "+test=stalls" "+test=markers" "+test=swap" "+test=ahb"
-        "+test=settings" "+test=video_reset" "+test=fabric_reset" "+test=reset_min +seed=3"
-        "+test=reset_handshake" "+test=vectors")
+  runs=("+test=workload" "+test=handover" "+test=stalls +seed=3" "+test=markers" "+test=swap" "+test=ahb"
+        "+test=video_reset +seed=5" "+test=fabric_reset +seed=7" "+test=reset_min +seed=11"
+        "+test=reset_handshake" "+test=settings" "+test=vectors")
 fi
 
 failed=0

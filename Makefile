@@ -76,8 +76,9 @@ place-report:
 # constraints, endpoints, macros and supplies of the placed database as it stands
 PLACE_CHECK_SDC ?= $(SDC)
 place-check:
-	cd $(KEYER_ROOT) && $(ORFS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=place_check \
+	$(ORFS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/place_check.tcl RUN_LOG_NAME_STEM=place_check \
 	  PLACE_CHECK_SDC=$(abspath $(PLACE_CHECK_SDC))
+	grep -q "placed database passes" $(FLOW_BUILD)/logs/place_check.log
 
 # a constraint that matches nothing must fail the placed database
 test-place-check:
@@ -95,6 +96,28 @@ test-floorplan:
 orfs:
 	if [ -f $(FLOW_BUILD)/floorplan.env ]; then . $(FLOW_BUILD)/floorplan.env; fi; \
 	$(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" $(STEP)
+
+# checks and sign-off groups that CI runs
+SIGNOFF_CORES ?= 6
+SIGNOFF_OUT := $(KEYER_ROOT)/build/signoff
+
+.PHONY: test signoff-function floorplan-check early ci
+
+test:
+	python3 -m pytest model -q -p no:cacheprovider
+	tb/run_bench.sh --bad
+
+signoff-function:
+	signoff run signoff/keyer.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+
+floorplan-check: place
+	openroad -python -no_splash -exit checks/floorplan_check.py $(RESULTS)/3_place.odb --floorplan $(RESULTS)/2_1_floorplan.odb
+	tests/faults/floorplan_check.sh $(RESULTS)/3_place.odb $(RESULTS)/2_1_floorplan.odb $(FLOW_BUILD)/floorplan_faults
+
+early: place
+	signoff run signoff/keyer.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+ci: test signoff-function place place-check test-place-check test-floorplan floorplan-check early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -67,7 +67,13 @@ def place_row(wanted, core_y0, pin_y, height, flipped, up=False):
             continue
         candidates.append((round(track_error(y, pin_y, height, flipped), 4), abs(y - wanted), y))
     tolerance = max(min(c[0] for c in candidates), 0.003)
-    return min((c for c in candidates if c[0] <= tolerance), key=lambda c: c[1])[2]
+    y = min((c for c in candidates if c[0] <= tolerance), key=lambda c: c[1])[2]
+
+    # rows and M4 tracks share a grid only every 2.16 um, so the last few nm move the macro off its row
+    centre = y + (height - pin_y if flipped else pin_y)
+    residue = (centre - M4_OFFSET) % M4_PITCH
+    shift = -residue if residue < M4_PITCH / 2 else M4_PITCH - residue
+    return round(y + shift, 3)
 
 
 def main():

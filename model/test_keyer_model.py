@@ -39,24 +39,31 @@ def parse_literal(text):
 
 
 def parse_settings_default(text):
-    block = re.search(r"localparam\s+settings_t\s+SETTINGS_DEFAULT\s*=\s*'\{(.*?)\};", text, re.S)
+    # the package gives the default as a concatenation in the field order of settings_t
+    block = re.search(r"localparam\s+settings_t\s+SETTINGS_DEFAULT\s*=\s*\{(.*?)\n\s*\};", text, re.S)
     if block is None:
         raise ValueError("no SETTINGS_DEFAULT")
-    fields = {}
-    for name, value in re.findall(r"(\w+):\s*(\{[^}]*\}|[^,\n]+)", block.group(1)):
-        if value.startswith("{"):
+    body = re.sub(r"//.*", "", block.group(1))
+    items = re.findall(r"\{[^}]*\}|[^,\s][^,]*", body)
+    values = []
+    for item in items:
+        item = item.strip()
+        if item.startswith("{"):
             # a packed array concatenation lists the highest index first
-            fields[name] = tuple(reversed([parse_literal(item) for item in value.strip("{}").split(",")]))
+            values.append(tuple(reversed([parse_literal(part) for part in item.strip("{}").split(",")])))
         else:
-            fields[name] = parse_literal(value)
+            values.append(parse_literal(item))
+    if len(values) != 7:
+        raise ValueError(f"SETTINGS_DEFAULT has {len(values)} fields, settings_t has 7")
+    swap, row_bound, column_bound, alpha_min, clip, gain, active_width = values
     return km.Settings(
-        active_width=fields["active_width"],
-        gain=fields["gain"],
-        clip=fields["clip"],
-        alpha_min=fields["alpha_min"],
-        column_bound=fields["column_bound"],
-        row_bound=fields["row_bound"],
-        swap=bool(fields["swap"]),
+        active_width=active_width,
+        gain=gain,
+        clip=clip,
+        alpha_min=alpha_min,
+        column_bound=column_bound,
+        row_bound=row_bound,
+        swap=bool(swap),
     )
 
 

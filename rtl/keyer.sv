@@ -320,7 +320,8 @@ module keyer
   assign out_sol = stage_sol_q[21];
 
   // flare banks
-  logic [191:0] coefficients;
+  logic [LANES-1:0][191:0] coefficients;
+
   logic         vid_write_valid;
   logic [5:0]   vid_write_region;
   logic [191:0] vid_write_row;
@@ -373,7 +374,7 @@ module keyer
       .gain         (video_set_q.gain),
       .clip         (video_set_q.clip),
       .alpha_min    (video_set_q.alpha_min),
-      .coefficients (coefficients),
+      .coefficients (coefficients[i]),
       .out_pixel    (out_data[48*i +: 48])
     );
   end

@@ -1,11 +1,12 @@
 module keyer_flare (
-  input  logic [20:18] stage_clk,
-  input  logic [35:0]  foreground,
-  input  logic [191:0] coefficients,
-  output logic [35:0]  corrected
+  input  logic [20:18]     stage_clk,
+  input  logic [2:0][35:0] foreground,
+  input  logic [191:0]     coefficients,
+  output logic [35:0]      corrected
 );
 
-  // output channel i and input channel j count from red, at bits 12 (2 - i) of a pixel
+  // output channel i and input channel j count from red, at bits 12 (2 - i) of a pixel,
+  // and row i reads its own copy of the foreground
   for (genvar i = 0; i < 3; i++) begin : g_row
 
     logic [15:0] offset18_q;
@@ -25,8 +26,8 @@ module keyer_flare (
       logic [21:0]        lower18_q;
 
       assign coefficient = coefficients[16*(3*i+j) +: 16];
-      assign upper_channel = {1'b0, foreground[12*(2-j)+6 +: 6]};
-      assign lower_channel = {1'b0, foreground[12*(2-j) +: 6]};
+      assign upper_channel = {1'b0, foreground[i][12*(2-j)+6 +: 6]};
+      assign lower_channel = {1'b0, foreground[i][12*(2-j) +: 6]};
       assign upper_product = coefficient * upper_channel;
       assign lower_product = coefficient * lower_channel;
 

@@ -26,7 +26,7 @@ module keyer_flare_banks #(
   output logic             read_take,
   output logic [31:0]      read_data,
 
-  output logic [191:0]     coefficients,
+  output logic [LANES-1:0][191:0] coefficients,
   output logic             swap_done
 );
 
@@ -253,7 +253,6 @@ module keyer_flare_banks #(
 
   // stage 16: the bank select follows its read
   logic stage16_valid_q;
-  logic stage16_bank_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -263,13 +262,8 @@ module keyer_flare_banks #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage16_bank_q <= stage15_bank_q;
-  end
-
   // stage 17: bank multiplexer
-  logic         coefficient_clk;
-  logic [191:0] coefficients_q;
+  logic coefficient_clk;
 
   keyer_clock_gate u_coefficient_gate (
     .clk       (clk),
@@ -278,11 +272,26 @@ module keyer_flare_banks #(
     .gated_clk (coefficient_clk)
   );
 
-  always_ff @(posedge coefficient_clk) begin
-    coefficients_q <= stage16_bank_q ? bank_data[1][191:0] : bank_data[0][191:0];
-  end
+  // a bank select and a coefficient word for each lane, so that no flop drives the
+  // multipliers of both lanes, kept apart from the merge of equal flops
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
-  assign coefficients = coefficients_q;
+    logic         stage16_bank_q;
+    logic [191:0] coefficients_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage16_bank_q <= stage15_bank_q;
+    end
+
+    (* keep *)
+    always_ff @(posedge coefficient_clk) begin
+      coefficients_q <= stage16_bank_q ? bank_data[1][191:0] : bank_data[0][191:0];
+    end
+
+    assign coefficients[lane] = coefficients_q;
+
+  end
 
   // coefficient read word
   logic [7:0][31:0] shadow_words;

@@ -81,8 +81,8 @@ module keyer_lane (
     .alpha       (alpha)
   );
 
-  // reconstruction, stages 11 to 17
-  logic [35:0] foreground;
+  // reconstruction, stages 11 to 17, with a copy of the foreground for each flare row
+  logic [2:0][35:0] foreground;
 
   keyer_recon u_recon (
     .stage_clk      (stage_clk[17:10]),

@@ -3,14 +3,15 @@ module keyer_recip
 #(
   parameter int W = 12,
   parameter bit NORMALIZE = 1'b1,
+  parameter int COPIES = 1,
   localparam int STAGES = NORMALIZE ? 4 : 3
 ) (
-  input  logic [STAGES-1:0] stage_clk,
-  input  logic [W-1:0]      value,
-  input  logic [3:0]        shift_code,
-  input  logic [4:0]        seed_code,
-  output logic [3:0]        shift,
-  output logic [12:0]       reciprocal
+  input  logic [STAGES-1:0]       stage_clk,
+  input  logic [W-1:0]            value,
+  input  logic [3:0]              shift_code,
+  input  logic [4:0]              seed_code,
+  output logic [3:0]              shift,
+  output logic [COPIES-1:0][12:0] reciprocal
 );
 
   logic [W-1:0]      mantissa_q;
@@ -18,7 +19,6 @@ module keyer_recip
   logic [3:0]        shift_q;
   logic signed [W:0] error_q;
   logic [4:0]        error_seed_q;
-  logic [12:0]       reciprocal_q;
 
   // normalize and seed
   if (NORMALIZE) begin : g_normalize
@@ -81,11 +81,20 @@ module keyer_recip
   assign estimate = {2'b01, error_seed_q};
   assign refine_sum = estimate * error_q + (W+13)'(estimate) + ((W+13)'(estimate) <<< (W+5));
 
-  always_ff @(posedge stage_clk[STAGES-1]) begin
-    reciprocal_q <= refine_sum[W+10:W-2];
+  // one copy for each group of multipliers it drives, kept apart from the merge of equal flops
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+
+    logic [12:0] reciprocal_q;
+
+    (* keep *)
+    always_ff @(posedge stage_clk[STAGES-1]) begin
+      reciprocal_q <= refine_sum[W+10:W-2];
+    end
+
+    assign reciprocal[k] = reciprocal_q;
+
   end
 
   assign shift = shift_q;
-  assign reciprocal = reciprocal_q;
 
 endmodule

@@ -1,18 +1,17 @@
 module keyer_recon (
-  input  logic [17:10] stage_clk,
-  input  logic         alpha_min_load,
-  input  logic [11:0]  alpha_min,
-  input  logic [29:0]  video,
-  input  logic [29:0]  plate,
-  input  logic [11:0]  alpha,
-  output logic [35:0]  foreground
+  input  logic [17:10]     stage_clk,
+  input  logic             alpha_min_load,
+  input  logic [11:0]      alpha_min,
+  input  logic [29:0]      video,
+  input  logic [29:0]      plate,
+  input  logic [11:0]      alpha,
+  output logic [2:0][35:0] foreground
 );
 
   logic [11:0] alpha_min_q;
   logic [29:0] video11_q;
   logic [29:0] video12_q;
   logic [29:0] plate11_q;
-  logic [12:0] complement11_q;
   logic        blank11_q;
   logic        blank12_q;
   logic [3:0]  shift12_q;
@@ -28,13 +27,14 @@ module keyer_recon (
     end
   end
 
-  // reciprocal of alpha, stages 11 to 14
-  logic [3:0]  alpha_shift;
-  logic [12:0] alpha_reciprocal;
+  // reciprocal of alpha, stages 11 to 14, one copy for each channel
+  logic [3:0]       alpha_shift;
+  logic [2:0][12:0] alpha_reciprocal;
 
   keyer_recip #(
     .W         (12),
-    .NORMALIZE (1'b1)
+    .NORMALIZE (1'b1),
+    .COPIES    (3)
   ) u_recip (
     .stage_clk  (stage_clk[14:11]),
     .value      (alpha),
@@ -52,7 +52,6 @@ module keyer_recon (
   always_ff @(posedge stage_clk[11]) begin
     video11_q <= video;
     plate11_q <= plate;
-    complement11_q <= 13'd4096 - {1'b0, alpha};
     blank11_q <= blank;
   end
 
@@ -81,13 +80,19 @@ module keyer_recon (
   // channel c is bits 10 c of a pixel and 12 c of the foreground
   for (genvar c = 0; c < 3; c++) begin : g_channel
 
+    logic [12:0] complement11_q;
     logic [21:0] plate_product12_q;
     logic [21:0] difference13_q;
     logic [21:0] difference14_q;
     logic [23:0] high15_q;
     logic [12:0] low15_q;
     logic [23:0] scaled16_q;
-    logic [11:0] foreground17_q;
+
+    // 1 - alpha, a copy for each channel's multiplier, kept apart from the merge of equal flops
+    (* keep *)
+    always_ff @(posedge stage_clk[11]) begin
+      complement11_q <= 13'd4096 - {1'b0, alpha};
+    end
 
     // (1 - alpha) P
     logic [21:0] plate_product;
@@ -119,8 +124,8 @@ module keyer_recon (
     logic [23:0] high_product;
     logic [23:0] low_product;
 
-    assign high_product = difference14_q[21:11] * alpha_reciprocal;
-    assign low_product = difference14_q[10:0] * alpha_reciprocal;
+    assign high_product = difference14_q[21:11] * alpha_reciprocal[c];
+    assign low_product = difference14_q[10:0] * alpha_reciprocal[c];
 
     always_ff @(posedge stage_clk[15]) begin
       high15_q <= high_product;
@@ -139,11 +144,19 @@ module keyer_recon (
     assign quotient = scaled16_q >> right16_q;
     assign level = (quotient[23:12] != 12'd0) ? 12'd4095 : quotient[11:0];
 
-    always_ff @(posedge stage_clk[17]) begin
-      foreground17_q <= level;
-    end
+    // a copy for each flare row, kept apart from the merge of equal flops
+    for (genvar i = 0; i < 3; i++) begin : g_row
 
-    assign foreground[12*c +: 12] = foreground17_q;
+      logic [11:0] foreground17_q;
+
+      (* keep *)
+      always_ff @(posedge stage_clk[17]) begin
+        foreground17_q <= level;
+      end
+
+      assign foreground[i][12*c +: 12] = foreground17_q;
+
+    end
 
   end
 

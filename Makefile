@@ -97,6 +97,10 @@ orfs:
 	if [ -f $(FLOW_BUILD)/floorplan.env ]; then . $(FLOW_BUILD)/floorplan.env; fi; \
 	$(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" $(STEP)
 
+# the README's placement picture, drawn from the placed database and scaled to 640 pixels
+readme-image: place-report
+	convert $(FLOW_BUILD)/place.png -resize 640x doc/images/keyer_placed.png
+
 # checks and sign-off groups that CI runs
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := $(KEYER_ROOT)/build/signoff

@@ -48,10 +48,15 @@ their plusargs in ``design.json``.
           a line enters a skid buffer while its plate line is                 ready flop, so ready falls right after the last pair when
           incomplete and leaves about 100 cycles late.                        the next plate line is not complete.
    DR-14  A video frame with missing lines meets a buffer without    high     A video start-of-frame that differs from its buffer's flag,   ``test=markers``
-          the start-of-frame flag, and both streams stop for good.            in either direction, is a marker error.
-   DR-15  After a flush the plate resynchronizes on a later frame    high     While resynchronizing, the video is accepted and discarded    ``test=markers``
-          than the video, which waits for it and stalls live video            until a plate start-of-frame line is complete, and then
-          or hangs.                                                           starts at its next start-of-frame.
+          the start-of-frame flag, and both streams stop for good.            in either direction, is a marker error. Open: with a plate
+                                                                              source that is not paced to the video, the streams can
+                                                                              restart a frame apart and stay so (seen in ``test=markers``
+                                                                              and in the model's strict expected failures).
+   DR-15  After a flush the plate resynchronizes on a later frame    high     While resynchronizing, the video is accepted and discarded,   ``test=markers``
+          than the video, which waits for it and stalls live video            the plate locks on a start-of-frame only while the video is
+          or hangs.                                                           two lines into its frame, and the video is held for at most
+                                                                              about two lines. A frame one line longer in the video than
+                                                                              in the plate can cost more than one extra frame (open).
    DR-16  The asynchronous assertion of ``vid_rst_n`` reaches the    high     The reset is synchronized on assertion too, and clears the    ``test=video_reset``,
           ready outputs and flop inputs in their setup window, so             readys a cycle before the core, with no combinational gate    ``test=reset_min``
           the crossbar loses or repeats a pair.                               on the outputs.

@@ -3,8 +3,12 @@ load_design 3_place.odb 3_place.sdc
 
 set failures {}
 
-# constraints: every object that the SDC names exists
-with_output_to_variable sdc_log { read_sdc $::env(PLACE_CHECK_SDC) }
+# constraints: every object that the SDC names exists, with paths read from the project's root
+cd $::env(KEYER_ROOT)
+with_output_to_variable sdc_log { set ::sdc_error [catch { read_sdc $::env(PLACE_CHECK_SDC) } ::sdc_message] }
+if { $::sdc_error } {
+  lappend failures "sdc: $::sdc_message"
+}
 foreach line [split $sdc_log "\n"] {
   if { [string match "*WARNING*" $line] || [string match "*ERROR*" $line] } {
     lappend failures "sdc: $line"
@@ -19,10 +23,11 @@ foreach line [split $setup_log "\n"] {
   }
 }
 
-# macros inside the core, on rows, apart
+# macros inside the core, on the manufacturing grid, apart
+# the flipped plate macros sit a few nm off their row so that their M4 pins land on track
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -35,8 +40,8 @@ foreach inst [$block getInsts] {
   if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
     lappend failures "macro [$inst getName] leaves the core"
   }
-  if { ([$box yMin] - [$core yMin]) % $row_height != 0 } {
-    lappend failures "macro [$inst getName] is off the rows"
+  if { [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 } {
+    lappend failures "macro [$inst getName] is off the manufacturing grid"
   }
   foreach other $macros {
     set other_box [$other getBBox]

@@ -10,6 +10,5 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
-save_image -area $area -resolution 0.12 $::env(IMAGE_FILE)
+save_image -area $area -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.12}] $::env(IMAGE_FILE)

@@ -63,17 +63,18 @@ reason = "the coefficient word is held on vid_clk while the read acknowledge is 
 
 [power]
 workload = "test=workload"
-# the chip's bumps over the block: 50 um apart on each rail, VSS offset 25 um from VDD in x and y
+# the chip's bumps over the block, as the integration notes give them: on M9 straps,
+# 43.2 um apart in x, VDD rows 45 um apart and VSS rows between them
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0],
-  ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0],
+  ["M9", 7.36, 22.5], ["M9", 50.56, 22.5], ["M9", 93.76, 22.5], ["M9", 136.96, 22.5], ["M9", 180.16, 22.5], ["M9", 223.36, 22.5],
+  ["M9", 7.36, 67.5], ["M9", 50.56, 67.5], ["M9", 93.76, 67.5], ["M9", 136.96, 67.5], ["M9", 180.16, 67.5], ["M9", 223.36, 67.5],
+  ["M9", 7.36, 112.5], ["M9", 50.56, 112.5], ["M9", 93.76, 112.5], ["M9", 136.96, 112.5], ["M9", 180.16, 112.5], ["M9", 223.36, 112.5],
+  ["M9", 7.36, 157.5], ["M9", 50.56, 157.5], ["M9", 93.76, 157.5], ["M9", 136.96, 157.5], ["M9", 180.16, 157.5], ["M9", 223.36, 157.5],
 ]
 sources.VSS = [
-  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0],
-  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0],
-  ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0],
+  ["M9", 25.76, 45.0], ["M9", 68.96, 45.0], ["M9", 112.16, 45.0], ["M9", 155.36, 45.0], ["M9", 198.56, 45.0], ["M9", 241.76, 45.0],
+  ["M9", 25.76, 90.0], ["M9", 68.96, 90.0], ["M9", 112.16, 90.0], ["M9", 155.36, 90.0], ["M9", 198.56, 90.0], ["M9", 241.76, 90.0],
+  ["M9", 25.76, 135.0], ["M9", 68.96, 135.0], ["M9", 112.16, 135.0], ["M9", 155.36, 135.0], ["M9", 198.56, 135.0], ["M9", 241.76, 135.0],
 ]
 
 # the floorplan check, on a copy with one plate macro turned and on settings that route up to M8

@@ -11,33 +11,45 @@ settings.
 
 ![placed keyer](doc/images/keyer_placed.png)
 
-The block is **not signed off**. The design has been placed at full size; the
+The block is **not signed off**. The design has been placed at full size, and the
 clock tree, routing and the full `signoff` run are open (see Status).
 
 ## Targets and results
 
+Figures come from the run and commit named beside them; runs/ holds the
+records. The picture above is drawn by `flow/place_image.tcl` from the placed
+database of commit 4e15205 and scaled by `make readme-image`.
+
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 2.0 Gpixel/s | 2.0 | `signoff --only bench`, run `test=workload` | see runs/ |
-| latency | at most 27 vid_clk cycles | 22 | `signoff --only bench` | see runs/ |
-| vid_clk setup at SS, 0.63 V, 100 C, OCV 5% | 1.0 ns, WNS 0 | placed: see runs/ | placement | see runs/ |
-| cells | about 51,000 | see runs/ | synthesis | see runs/ |
-| outline aspect | 1.3 to 1.6 | 1.429 (die) | floorplan | see runs/ |
-| starting utilization | 54% | 54.07% | floorplan | see runs/ |
+| throughput | 2.0 Gpixel/s | 2.0 | `signoff --only bench`, `test=workload` | e242e08 |
+| latency | at most 27 vid_clk cycles | 22 | `signoff --only bench`, `test=workload` | e242e08 |
+| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | -9.4 ps (TNS -175 ps), placed, ideal clocks | `make place` | 4e15205 |
+| fab_clk setup, 75 ps | WNS 0 at 2.5 ns | +386 ps, placed | `make place` | 4e15205 |
+| hold at FF | 0 | not measured yet (no clock tree) | | |
+| clock insertion and skew | 350 ps, 80 ps | open (clock tree in work) | | |
+| port budgets | the specification's limits | constrained and judged by `signoff --early` | `make early` | 4e15205 |
+| cells | about 51,000 | 63,927 logic cells (68,892 in all) | `make synth` | 4e15205 |
+| SLVT share | at most 32% | 0.7% of placed instances | `make place` | 4e15205 |
+| outline aspect | 1.3 to 1.6 | 1.441 (die 260.28 x 180.63 um) | `make floorplan` | 4e15205 |
+| starting utilization | 54% | 54.01% | `make floorplan-check` | 4e15205 |
+| coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage` | 1b97e80 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` | e242e08 |
+| IR drop | under 3% a rail | open (no routed grid yet) | | |
+| layers | signals on M1 to M7, M8 and M9 power | flow routes signals on M2 to M7 | `make floorplan-check` | 4e15205 |
 
 ## Status
 
-| item | state |
-|---|---|
-| specification, interface, design review | written, doc/ |
-| reference model and vectors | model/, 65 tests pass, 2 listed misses |
-| RTL | rtl/, all units |
-| testbench | tb/, 12 runs, pass in `signoff` |
-| coverage | 99.3% lines, 98.1% branches |
-| mutants | pass the bars; survivors listed in runs/ |
-| constraints | constraints/, func and shift |
-| flow to placement | flow/, Makefile |
-| clock tree, routing, GDS, full sign-off | open |
+The block is not signed off. Closed: the specification, the model, the RTL
+and its testbench (lock, design, bench, coverage and mutants pass in
+`signoff`), the constraints, the flow through placement, and the placed
+design within 1% of the period. Open: the clock tree, routing, GDS, the full
+`signoff` run and the ECO. Known weaknesses of the design are listed in
+*Illampu-KEY design review* (DR-14 and DR-15: after a frame with missing
+lines, resynchronization can restart a frame apart when the plate source is
+not paced to the video) and stay as the model's two strict expected failures.
+
+The design is one level, so flat timing is the command's own timing.
 
 ## Tools
 

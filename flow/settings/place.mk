@@ -8,3 +8,4 @@ export TNS_END_PERCENT = 100
 
 # with the xp cells free, buffer_ports would pick the HB3xp67 delay cell for every port
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl

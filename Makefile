@@ -105,7 +105,7 @@ readme-image: place-report
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := $(KEYER_ROOT)/build/signoff
 
-.PHONY: test signoff-function floorplan-check early ci
+.PHONY: test signoff-function floorplan-check early ci signoff
 
 test:
 	python3 -m pytest model -q -p no:cacheprovider
@@ -124,5 +124,24 @@ early: place
 
 ci: test signoff-function place place-check test-place-check test-floorplan floorplan-check early
 
+# the whole sign-off: every check of the command in both modes, then the project's own checks
+# on the final layout, each run even when one before it fails
+
+signoff: final
+	status=0; \
+	signoff run signoff/keyer.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keyer || status=1; \
+	python3 checks/scan_shift/run.py $(RESULTS)/6_final.v || status=1; \
+	python3 checks/four_state/run.py $(RESULTS)/6_final.v || status=1; \
+	for corner in slow fast; do \
+	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DATABASE=$(RESULTS)/6_final.odb \
+	  FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
+	  openroad -no_init -no_splash -exit checks/clock_tree.tcl || status=1; \
+	done; \
+	python3 checks/vt_share.py $(RESULTS)/6_final.v || status=1; \
+	openroad -python -no_splash -exit checks/utilization.py $(RESULTS)/2_1_floorplan.odb || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+include flow/backend.mk

@@ -28,7 +28,10 @@ export NUM_CORES = 8
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
 
+# stage settings, in flow order
 include $(FLOW_DIR)/settings/synth.mk
 include $(FLOW_DIR)/settings/floorplan.mk
 include $(FLOW_DIR)/settings/place.mk
+include $(FLOW_DIR)/settings/cts.mk
+include $(FLOW_DIR)/settings/route.mk
 include $(FLOW_DIR)/settings/final.mk

@@ -109,6 +109,7 @@ SIGNOFF_OUT := $(KEYER_ROOT)/build/signoff
 
 test:
 	python3 -m pytest model -q -p no:cacheprovider
+	mkdir -p $(KEYER_ROOT)/build
 	tb/run_bench.sh --bad > $(KEYER_ROOT)/build/bench_bad.log
 	@echo "the vector run rejects tests/cases/arith_vectors_bad.mem, as it must"
 

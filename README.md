@@ -26,8 +26,8 @@ database of commit 4e15205 and scaled by `make readme-image`.
 | latency | at most 27 vid_clk cycles | 22 | `signoff --only bench`, `test=workload` | e242e08 |
 | vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | -9.4 ps (TNS -175 ps), placed, ideal clocks | `make place` | 4e15205 |
 | fab_clk setup, 75 ps | WNS 0 at 2.5 ns | +386 ps, placed | `make place` | 4e15205 |
-| hold at FF | 0 | not measured yet (no clock tree) | | |
-| clock insertion and skew | 350 ps, 80 ps | open (clock tree in work) | | |
+| hold at FF | 0 | met with 20 ps margin after the tree and at global route, earlier placement | `build/flow-back` run2 | before 4e15205 |
+| clock insertion and skew | 350 ps, 80 ps | SS 240 to 324 ps, skew 84 ps; FF 152 to 207 ps, skew 55 ps (M5 wire estimate, earlier placement) | `checks/clock_tree.tcl` on run2 | before 4e15205 |
 | port budgets | the specification's limits | constrained and judged by `signoff --early` | `make early` | 4e15205 |
 | cells | about 51,000 | 63,927 logic cells (68,892 in all) | `make synth` | 4e15205 |
 | SLVT share | at most 32% | 0.7% of placed instances | `make place` | 4e15205 |
@@ -43,8 +43,10 @@ database of commit 4e15205 and scaled by `make readme-image`.
 The block is not signed off. Closed: the specification, the model, the RTL
 and its testbench (lock, design, bench, coverage and mutants pass in
 `signoff`), the constraints, the flow through placement, and the placed
-design within 1% of the period. Open: the clock tree, routing, GDS, the full
-`signoff` run and the ECO. Known weaknesses of the design are listed in
+design within 1% of the period. In work: the clock tree (4 ps of skew over
+the limit at SS in the last estimate), routing (global route without
+overflow at -60 ps; detailed route not yet through), GDS and the full
+`signoff` run. Not started: the ECO for the kit update. Known weaknesses of the design are listed in
 *Illampu-KEY design review* (DR-14 and DR-15: after a frame with missing
 lines, resynchronization can restart a frame apart when the plate source is
 not paced to the video) and stay as the model's two strict expected failures.

@@ -76,3 +76,25 @@ The functional constraints hold ``scan_en`` by case analysis, so repair
 skipped it and it drove 7,340 pins from one buffer. The repair after the tree
 now lifts the case analysis for ``scan_en`` and ``test_mode`` before
 ``repair_design`` (commit 3dd7471). Sign-off still holds both in each mode.
+
+Main flow after the tree
+------------------------
+
+``make cts`` on commit 3dd7471 (the placement of commit 4e15205, vid_clk
+-9.4 ps with ideal clocks) cloned the 67 clock gates into 694 clones for
+groups of at most 16 registers within 30 um. With the tree propagated and the
+SDC read again, setup started at -64.0 ps (TNS -9.0 ns, 198 endpoints), and
+the repair after the tree ended with no failing setup endpoint at SS (WNS
++0.03 ps, estimated parasitics). Hold at FF ended at +9.4 ps against the
+repair margin of 20 ps (RSZ-0064), so no hold check fails.
+
+``checks/clock_tree.tcl`` on ``4_cts.odb``, with the platform's clock wire
+estimate, fails at both corners::
+
+   slow: clock_tree FAIL: insertion 394.5 ps over 350 ps at coefficients[38]_reg/CLK, skew 125.2 ps over 80 ps
+   fast: clock_tree FAIL: skew 104.7 ps over 80 ps
+
+The earliest sinks are the plate buffer's hold counter (269.5 ps at SS) and
+the latest the per-lane coefficient registers and ``u_bank0``'s clock pin
+(383.8 ps). On the earlier trial the same estimate read 120 ps of skew where
+the M5 estimate read 84, so the routed figures decide. The miss stays open.

@@ -19,6 +19,7 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    project clock tree   before 4e15205 clock tree     -35.6     -1,690   met       -        -                  -
    project clock tree   before 4e15205 global route   -60.2     -6,970   met       0        -                  -
    off-track macro pins before 4e15205 detailed route -         -        -         -        stopped (DRT-0255) -
+   project clock tree   3dd7471        clock tree     +0.03     0        +9.4      -        -                  -
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,

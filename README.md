@@ -24,10 +24,10 @@ database of commit 4e15205 and scaled by `make readme-image`.
 |---|---|---|---|---|
 | throughput | 2.0 Gpixel/s | 2.0 | `signoff --only bench`, `test=workload` | e242e08 |
 | latency | at most 27 vid_clk cycles | 22 | `signoff --only bench`, `test=workload` | e242e08 |
-| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | -9.4 ps (TNS -175 ps), placed, ideal clocks | `make place` | 4e15205 |
+| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | -9.4 ps placed with ideal clocks; +0.03 ps after the clock tree, estimated parasitics | `make place`, `make cts` | 4e15205, 3dd7471 |
 | fab_clk setup, 75 ps | WNS 0 at 2.5 ns | +386 ps, placed | `make place` | 4e15205 |
-| hold at FF | 0 | met with 20 ps margin after the tree and at global route, earlier placement | `build/flow-back` run2 | before 4e15205 |
-| clock insertion and skew | 350 ps, 80 ps | SS 240 to 324 ps, skew 84 ps; FF 152 to 207 ps, skew 55 ps (M5 wire estimate, earlier placement) | `checks/clock_tree.tcl` on run2 | before 4e15205 |
+| hold at FF | 0 | +9.4 ps after the clock tree (repair margin 20 ps not reached) | `make cts` | 3dd7471 |
+| clock insertion and skew | 350 ps, 80 ps | missed before routing: SS 269.5 to 394.5 ps, skew 125.2 ps; FF skew 104.7 ps (platform clock wire estimate) | `checks/clock_tree.tcl` on `4_cts.odb` | 3dd7471 |
 | port budgets | the specification's limits | constrained and judged by `signoff --early` | `make early` | 4e15205 |
 | cells | about 51,000 | 63,927 logic cells (68,892 in all) | `make synth` | 4e15205 |
 | SLVT share | at most 32% | 0.7% of placed instances | `make place` | 4e15205 |

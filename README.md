@@ -43,8 +43,9 @@ database of commit 4e15205 and scaled by `make readme-image`.
 The block is not signed off. Closed: the specification, the model, the RTL
 and its testbench (lock, design, bench, coverage and mutants pass in
 `signoff`), the constraints, the flow through placement, and the placed
-design within 1% of the period. In work: the clock tree (4 ps of skew over
-the limit at SS in the last estimate), routing (global route without
+design within 1% of the period. In work: the clock tree (at SS, 84 ps of skew
+under the M5 wire estimate of an earlier trial and 125 ps under the
+platform's estimate on the main flow, against 80 ps), routing (global route without
 overflow at -60 ps; detailed route not yet through), GDS and the full
 `signoff` run. Not started: the ECO for the kit update. Known weaknesses of the design are listed in
 *Illampu-KEY design review* (DR-14 and DR-15: after a frame with missing

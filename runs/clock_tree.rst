@@ -98,3 +98,21 @@ The earliest sinks are the plate buffer's hold counter (269.5 ps at SS) and
 the latest the per-lane coefficient registers and ``u_bank0``'s clock pin
 (383.8 ps). On the earlier trial the same estimate read 120 ps of skew where
 the M5 estimate read 84, so the routed figures decide. The miss stays open.
+
+Main flow at global route
+-------------------------
+
+Global route of the main flow (``make orfs STEP=do-5_1_grt`` on the tree of
+commit 3dd7471, stock layer adjustments, clocks on M5 to M7) has no
+overflow::
+
+   M2   25.03%   M3   21.61%   M4    7.34%   M5    4.78%
+   M6   11.93%   M7    0.44%   total 12.06%, overflow 0 / 0 / 0
+   Total wirelength: 479413 um, routed nets: 80603
+
+The repair at global route, limited to the worst 10% of failing endpoints,
+ended with 50 failing setup endpoints at SS (WNS -15.9 ps, endpoint TNS
+-291 ps), the worst in the reconstruction products of lane 1, and hold met
+at FF with the full 20 ps margin (107 hold buffers). Detailed routing of
+this database has not been run. M2 carries three times the load of M4, so
+the next route should lower the M2 capacity first.

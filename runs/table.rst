@@ -20,6 +20,7 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    project clock tree   before 4e15205 global route   -60.2     -6,970   met       0        -                  -
    off-track macro pins before 4e15205 detailed route -         -        -         -        stopped (DRT-0255) -
    project clock tree   3dd7471        clock tree     +0.03     0        +9.4      -        -                  -
+   project clock tree   3dd7471        global route   -15.9     -291     +20       0        -                  -
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,

@@ -35,6 +35,7 @@ database of commit 4e15205 and scaled by `make readme-image`.
 | starting utilization | 54% | 54.01% | `make floorplan-check` | 4e15205 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage` | 1b97e80 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` | e242e08 |
+| routing | no overflow, signals on M2 to M7 | global route: overflow 0, M2 25.0%, M7 0.4%, 479 mm; detailed route not run | `make orfs STEP=do-5_1_grt` | 3dd7471 |
 | IR drop | under 3% a rail | open (no routed grid yet) | | |
 | layers | signals on M1 to M7, M8 and M9 power | flow routes signals on M2 to M7 | `make floorplan-check` | 4e15205 |
 
@@ -45,8 +46,8 @@ and its testbench (lock, design, bench, coverage and mutants pass in
 `signoff`), the constraints, the flow through placement, and the placed
 design within 1% of the period. In work: the clock tree (at SS, 84 ps of skew
 under the M5 wire estimate of an earlier trial and 125 ps under the
-platform's estimate on the main flow, against 80 ps), routing (global route without
-overflow at -60 ps; detailed route not yet through), GDS and the full
+platform's estimate on the main flow, against 80 ps), routing (global route of the main flow
+without overflow at -15.9 ps, hold met; detailed route not yet run on it), GDS and the full
 `signoff` run. Not started: the ECO for the kit update. Known weaknesses of the design are listed in
 *Illampu-KEY design review* (DR-14 and DR-15: after a frame with missing
 lines, resynchronization can restart a frame apart when the plate source is

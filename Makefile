@@ -105,7 +105,7 @@ readme-image: place-report
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := $(KEYER_ROOT)/build/signoff
 
-.PHONY: test signoff-function floorplan-check early ci signoff
+.PHONY: test signoff-function floorplan-check early ci signoff handoff
 
 test:
 	python3 -m pytest model -q -p no:cacheprovider
@@ -141,6 +141,20 @@ signoff: final
 	python3 checks/vt_share.py $(RESULTS)/6_final.v || status=1; \
 	openroad -python -no_splash -exit checks/utilization.py $(RESULTS)/2_1_floorplan.odb || status=1; \
 	exit $$status
+
+# views for chip integration: GDS, LEF, a timing model and parasitics for each corner, netlist, SDC
+HANDOFF := $(KEYER_ROOT)/build/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	sed '/^set_driving_cell/d' constraints/keyer_func.sdc > $(HANDOFF)/model.sdc
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(RESULTS)/6_final.odb \
+	  HANDOFF_SDC=$(HANDOFF)/model.sdc FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
+	  openroad -no_init -no_splash -exit flow/handoff.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/keyer.gds
+	cp constraints/keyer_func.sdc constraints/keyer_shift.sdc $(HANDOFF)/
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -8,7 +8,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed database into
-``build/handoff/``.
+``build/handoff/``. The routed database does not exist yet, so the views have
+not been built and the script has only been run on a database after global
+route, where it wrote the timing model.
 
 .. table:: Views
 
@@ -23,6 +25,7 @@ Hand-off views
    keyer.v           netlist after routing
    keyer_slow.spef   parasitics at the slow corner
    keyer_fast.spef   parasitics at the fast corner
+   model.sdc         the functional constraints without set_driving_cell
    keyer_func.sdc    constraints of the functional mode
    keyer_shift.sdc   constraints of the scan shift mode
    ================= =====================================================

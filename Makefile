@@ -101,6 +101,9 @@ orfs:
 readme-image: place-report
 	convert $(FLOW_BUILD)/place.png -resize 640x doc/images/keyer_placed.png
 
+# the final layout is the timing ECO's (flow/backend.mk)
+FINAL = $(FLOW_BUILD)/eco/results
+
 # checks and sign-off groups that CI runs
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := $(KEYER_ROOT)/build/signoff
@@ -128,32 +131,32 @@ ci: test signoff-function place place-check test-place-check test-floorplan floo
 # the whole sign-off: every check of the command in both modes, then the project's own checks
 # on the final layout, each run even when one before it fails
 
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run signoff/keyer.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keyer || status=1; \
-	python3 checks/scan_shift/run.py $(RESULTS)/6_final.v || status=1; \
-	python3 checks/four_state/run.py $(RESULTS)/6_final.v || status=1; \
+	python3 checks/scan_shift/run.py $(FINAL)/6_final.v || status=1; \
+	python3 checks/four_state/run.py $(FINAL)/6_final.v || status=1; \
 	for corner in slow fast; do \
-	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DATABASE=$(RESULTS)/6_final.odb \
+	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DATABASE=$(FINAL)/6_final.odb \
 	  FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
 	  openroad -no_init -no_splash -exit checks/clock_tree.tcl || status=1; \
 	done; \
-	python3 checks/vt_share.py $(RESULTS)/6_final.v || status=1; \
+	python3 checks/vt_share.py $(FINAL)/6_final.v || status=1; \
 	openroad -python -no_splash -exit checks/utilization.py $(RESULTS)/2_1_floorplan.odb || status=1; \
 	exit $$status
 
 # views for chip integration: GDS, LEF, a timing model and parasitics for each corner, netlist, SDC
 HANDOFF := $(KEYER_ROOT)/build/handoff
 
-handoff: final
+handoff: eco
 	mkdir -p $(HANDOFF)
 	sed '/^set_driving_cell/d' constraints/keyer_func.sdc > $(HANDOFF)/model.sdc
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(RESULTS)/6_final.odb \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(FINAL)/6_final.odb \
 	  HANDOFF_SDC=$(HANDOFF)/model.sdc FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
 	  openroad -no_init -no_splash -exit flow/handoff.tcl || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/keyer.gds
+	cp $(FINAL)/6_final.gds $(HANDOFF)/keyer.gds
 	cp constraints/keyer_func.sdc constraints/keyer_shift.sdc $(HANDOFF)/
 
 clean-flow:

@@ -1,10 +1,12 @@
 include = "signoff/keyer.limits.toml"
 design = "design.json"
+# about 80,000 instances after the tree and repair: every tool of the run gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow/eco/results/6_final.odb"
+gds = "build/flow/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"

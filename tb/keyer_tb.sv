@@ -143,9 +143,13 @@ module keyer_tb;
     end
   endtask
 
-  // reset samples of the three-stage synchronizer and its core flop
+  // reset samples of the three-stage synchronizer and its core flop. The stages have no
+  // reset, so their first values are unknown: the model starts them out of reset, which
+  // is the latest that a reset held from time 0 can act, and judges the readys only
+  // from there (a netlist started from random flop values showed either ready high
+  // at edge 2 when the model started them in reset).
 
-  logic [3:0] reset_samples = '0;
+  logic [3:0] reset_samples = '1;
   real early_reset_time = -1.0;
 
   always @(posedge vid_clk) begin

@@ -25,6 +25,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = "build/flow/views/fakeram7_64x256.lib"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer by HTRANS[1] alone: NONSEQ and SEQ are served alike, IDLE and BUSY get OKAY with no wait state (Illampu-KEY interface, AHB-Lite behaviour)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -56,4 +56,5 @@ $(call stamp,eco): $(call stamp,final)
 	  ECO_RESULTS_DIR=$(ECO_BUILD)/results
 	test -s $(ECO_BUILD)/results/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
 	touch $@

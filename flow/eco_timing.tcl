@@ -1,7 +1,7 @@
 # Timing ECO on the routed, filled database: repair the setup and hold misses that
 # the extracted layout still shows, then route only what changed.
 #
-# Reads 6_final.odb and 6_final.sdc from RESULTS_DIR and writes 6_1_fill.odb and
+# Reads 6_final.odb, 6_final.sdc and 6_final.spef from RESULTS_DIR and writes 6_1_fill.odb and
 # 6_1_fill.sdc to ECO_RESULTS_DIR, where the flow's final report and GDS steps take
 # them up. Unchanged cells stay where they are and keep their wires.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,13 +11,13 @@ set block [ord::get_db_block]
 set out $::env(ECO_RESULTS_DIR)
 file mkdir $out
 
-define_process_corner -ext_model_index 0 X
-proc extract_both_corners {label} {
-  set spef $::env(ECO_RESULTS_DIR)/$label.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Parasitics of the routed layout come from the final report's SPEF. Extraction in
+# this session would rewrite every wire in the database that is written below: it
+# drops the router's patches and joins segments into paths whose ends the DEF, and
+# so the GDS, draw shorter than the database does.
+proc read_final_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
 }
 
@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 # the flow also repairs the shift paths, which the functional constraints hold still;
 # sign-off holds them in each mode
 unset_case_analysis [get_ports {scan_en test_mode}]
-extract_both_corners before
+read_final_parasitics
 report_slacks before
 
 # what each instance and net looks like before the repair
@@ -52,9 +52,16 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+# the global router follows every edit from here on, nets that the repairs create too
+set_routing_layers -signal M2-M7 -clock M5-M7
+global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# slew and capacitance first: the extracted wires of a few weak drivers are longer
+# than the estimates that the flow's repairs saw (a NOR2xp33 on 45 um of M2 and M3
+# gave 329 ps at a buffer whose limit is 320)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -87,7 +94,6 @@ check_placement -verbose
 puts "eco: [dict size $changed] new, resized or moved instances"
 
 # wires come off every net whose pins changed or moved; the rest keep theirs
-set_routing_layers -signal M2-M7 -clock M5-M7
 set dirty_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -107,7 +113,6 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $dirty_nets] nets to route again"
 if {[llength $dirty_nets]} {
-  global_route -start_incremental
   foreach net $dirty_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -116,12 +121,14 @@ if {[llength $dirty_nets]} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1
 }
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_both_corners after
-report_slacks after
+# the flow's final report extracts the written database again and times it
 
 write_db $out/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc

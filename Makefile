@@ -143,7 +143,13 @@ signoff: eco
 	done; \
 	python3 checks/vt_share.py $(FINAL)/6_final.v || status=1; \
 	openroad -python -no_splash -exit checks/utilization.py $(RESULTS)/2_1_floorplan.odb || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status
+
+# each of the project's own checks fails on a bad input of its own (tests/faults)
+.PHONY: check-faults
+check-faults:
+	tests/faults/checks.sh $(FINAL)/6_final.v $(RESULTS)/4_cts.odb $(RESULTS)/2_1_floorplan.odb $(KEYER_ROOT)/build/checks/faults
 
 # views for chip integration: GDS, LEF, a timing model and parasitics for each corner, netlist, SDC
 HANDOFF := $(KEYER_ROOT)/build/handoff

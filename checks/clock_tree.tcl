@@ -30,7 +30,7 @@ set process [dict get {slow SS fast FF} $corner]
 set kit $::env(FLOW_HOME)/platforms/asap7
 set sdc [readable [expr {[info exists ::env(CLOCK_TREE_SDC)] ? $::env(CLOCK_TREE_SDC) : "constraints/keyer_func.sdc"}]]
 set plate_liberty [readable $kit/lib/NLDM/fakeram7_2048x39.lib]
-set flare_liberty [readable [expr {[info exists ::env(FLARE_LIBERTY)] ? $::env(FLARE_LIBERTY) : "build/views/fakeram7_64x256.lib"}]]
+set flare_liberty [readable [expr {[info exists ::env(FLARE_LIBERTY)] ? $::env(FLARE_LIBERTY) : "build/flow/views/fakeram7_64x256.lib"}]]
 
 # design
 if {[info exists ::env(CLOCK_TREE_DATABASE)] && $::env(CLOCK_TREE_DATABASE) ne ""} {

@@ -50,6 +50,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   REPORTS_DIR=$(ECO_BUILD)/reports OBJECTS_DIR=$(ECO_BUILD)/objects $(ORFS_ARGS)
 
 $(call stamp,eco): $(call stamp,final)
+	$(call clear_from,7)
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects
 	$(ORFS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \

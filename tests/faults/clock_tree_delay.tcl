@@ -3,7 +3,7 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 read_db $::env(FAULT_INPUT)
 read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz
 
-set banks [lsort [get_full_name [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]]]
+set banks [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {get_full_name $cell}]]
 if {![llength $banks]} {
   error "no fakeram7_64x256 in $::env(FAULT_INPUT)"
 }

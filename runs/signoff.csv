@@ -1,0 +1,18 @@
+name,figure,value
+keyer,bench_cycles,16405
+keyer,bench_gpixel_per_s,2
+keyer,bench_latency_cycles,22
+keyer,cell_area_um2,9058.39
+keyer,core_area_um2,45128.3
+keyer,die_area_um2,47014.4
+keyer,die_aspect,1.44096
+keyer,excepted_endpoints,3366
+keyer,exceptions,16
+keyer,hold_slack_ns,0.008883
+keyer,max_delays_ns,1
+keyer,period_ns,1
+keyer,power_mw,71.6797
+keyer,setup_slack_ns,0.017207
+keyer,synth_cells,68892
+keyer,timed_endpoints,31192
+keyer,wire_length_um,363276

@@ -1,5 +1,5 @@
 First full pass: route, final layout and sign-off
-================================================
+=================================================
 
 These runs took the clock tree of commit 3dd7471 (placement of commit
 4e15205) through global and detailed routing, the final report, the timing

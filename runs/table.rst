@@ -21,7 +21,16 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    off-track macro pins before 4e15205 detailed route -         -        -         -        stopped (DRT-0255) -
    project clock tree   3dd7471        clock tree     +0.03     0        +9.4      -        -                  -
    project clock tree   3dd7471        global route   -15.9     -291     +20       0        -                  -
+   route layers 0.5/0.4 2cb59e1        global route   -25.4     -237     +20       0        -                  -
+   first full route     2cb59e1        detailed route -         -        -         -        0 after 8 passes   9,058 + 16,660 (final)
+   final report         2cb59e1        final          +17.2     0        +8.7      -        -                  -
+   ECO with extraction  2cb59e1        sign-off       +17.2     0        +8.7      -        FAIL: routing, drc -
+   ECO, new nets open   before 02fe3cb sign-off       +17.2     0        +8.9      -        FAIL: 3 opens      -
+   ECO, all nets routed 02fe3cb        sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
-*Clock tree and global route*, *Mutant baseline on the RTL as Yosys reads it*.
+*Clock tree and global route*, *Mutant baseline on the RTL as Yosys reads it*,
+*First full pass: route, final layout and sign-off*. ``runs/signoff.csv`` is
+written by ``signoff run --record`` and ``runs/signoff_first_pass.txt`` is the
+console output of that run.

@@ -35,10 +35,55 @@ def windows(folder):
     return found
 
 
+def macro_boxes(def_path, lef_paths):
+    """The die and the placed boxes of the macros that the LEF files define, from a DEF."""
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+    if not sizes:
+        raise SystemExit("drc_windows: no macro size in %s" % " ".join(map(str, lef_paths)))
+    text = Path(def_path).read_text()
+    units = die = None
+    boxes = []
+    for line in text.splitlines():
+        words = line.replace("(", " ").replace(")", " ").split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            die = [float(word) / units for word in words[1:5]]
+        elif len(words) >= 8 and words[0] == "-" and words[2] in sizes and words[4] in ("FIXED", "PLACED"):
+            width, height = sizes[words[2]]
+            if words[7] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            x, y = float(words[5]) / units, float(words[6]) / units
+            boxes.append((x, y, x + width, y + height))
+        elif words[:1] == ["NETS"]:
+            break
+    if units is None or die is None or not boxes:
+        raise SystemExit("drc_windows: %s gives no units, die or macro" % def_path)
+    return die, boxes
+
+
+def covered(window, boxes):
+    x0, y0, x1, y1 = window
+    area = 0.0
+    for bx0, by0, bx1, by1 in boxes:
+        area += max(0.0, min(x1, bx1) - max(x0, bx0)) * max(0.0, min(y1, by1) - max(y0, by0))
+    return area / ((x1 - x0) * (y1 - y0))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", type=Path, help="signoff output folders of drc runs")
     parser.add_argument("--total", type=int, required=True, help="windows of the die")
+    parser.add_argument("--def", dest="def_path", type=Path, help="the database's DEF, to place the unchecked windows against its macros")
+    parser.add_argument("--lef", nargs="*", default=[], type=Path, help="LEF files of the macros")
     arguments = parser.parse_args()
 
     union = set()
@@ -48,6 +93,21 @@ def main():
         union |= drawn
         print("%-40s %4d windows, %4d not in the runs above, union %4d of %d" % (folder.name, len(drawn), new, len(union), arguments.total))
     print("unchecked windows: %d of %d" % (arguments.total - len(union), arguments.total))
+    if arguments.def_path:
+        (dx0, dy0, dx1, dy1), boxes = macro_boxes(arguments.def_path, arguments.lef)
+        columns, rows = math.ceil((dx1 - dx0) / 10.0), math.ceil((dy1 - dy0) / 10.0)
+        if columns * rows != arguments.total:
+            raise SystemExit("drc_windows: the DEF's die gives %d windows, not %d" % (columns * rows, arguments.total))
+        width, height = (dx1 - dx0) / columns, (dy1 - dy0) / rows
+        kinds = {"checked": [0, 0, 0], "unchecked": [0, 0, 0]}
+        for column in range(columns):
+            for row in range(rows):
+                share = covered((dx0 + column * width, dy0 + row * height, dx0 + (column + 1) * width, dy0 + (row + 1) * height), boxes)
+                kind = 0 if share >= 0.999 else (1 if share > 0.0 else 2)
+                kinds["checked" if (column, row) in union else "unchecked"][kind] += 1
+        print("%d macros; windows wholly over a macro, partly, and without one:" % len(boxes))
+        for name, (whole, part, free) in kinds.items():
+            print("  %-9s %4d %4d %4d" % (name, whole, part, free))
     return 0
 
 

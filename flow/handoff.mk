@@ -111,16 +111,23 @@ test-handoff-liberty: $(call stamp,eco) $(HANDOFF_UPDATE_LIBERTY_DIR)
 	  openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff.tcl > $(LIBERTY_TEST)/tt.log 2>&1
 	grep "FLW-0951.*AOI31xp33_ASAP7_75t_L" $(LIBERTY_TEST)/tt.log
 
-# four more draws of the sampled DRC windows on each database, and the windows they covered
-DRC_SEEDS := 1 2 3 4
-.PHONY: drc-coverage
-drc-coverage:
-	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/keyer.toml --only drc --seed $$seed -j 3 --out $(SIGNOFF_OUT)/drc_frozen_seed$$seed || exit 1; \
-	  signoff run signoff/keyer_update.toml --only drc --seed $$seed -j 3 --out $(SIGNOFF_OUT)/drc_update_seed$$seed || exit 1; \
-	done
-	$(PYTHON) checks/drc_windows.py $(SIGNOFF_OUT)/keyer $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_frozen_seed%) --total 513
-	$(PYTHON) checks/drc_windows.py $(SIGNOFF_OUT)/keyer_update $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_update_seed%) --total 513
+# six more draws of the sampled DRC windows on each database, the windows they covered,
+# and where the unchecked windows lie against the macros
+DRC_SEEDS := 1 2 3 4 5 6
+DRC_MACRO_LEFS := $(KIT_DIR)/lef/fakeram7_2048x39.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+DRC_FROZEN_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_frozen_seed%)
+DRC_UPDATE_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_update_seed%)
+.PHONY: drc-coverage $(DRC_FROZEN_RUNS) $(DRC_UPDATE_RUNS)
+$(DRC_FROZEN_RUNS): $(SIGNOFF_OUT)/drc_frozen_seed%:
+	signoff run signoff/keyer.toml --only drc --seed $* -j 3 --out $@ > $@.log 2>&1
+$(DRC_UPDATE_RUNS): $(SIGNOFF_OUT)/drc_update_seed%:
+	signoff run signoff/keyer_update.toml --only drc --seed $* -j 3 --out $@ > $@.log 2>&1
+# make -j 4 drc-coverage runs four draws side by side
+drc-coverage: $(DRC_FROZEN_RUNS) $(DRC_UPDATE_RUNS)
+	$(PYTHON) checks/drc_windows.py $(SIGNOFF_OUT)/keyer $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_frozen_seed%) --total 513 \
+	  --def $(FINAL)/6_final.def --lef $(DRC_MACRO_LEFS)
+	$(PYTHON) checks/drc_windows.py $(SIGNOFF_OUT)/keyer_update $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_update_seed%) --total 513 \
+	  --def $(FLOW_BUILD)/update/results/6_final.def --lef $(DRC_MACRO_LEFS)
 
 # the registers behind each port bus, from the frozen database, into the integration notes
 .PHONY: port-table

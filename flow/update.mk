@@ -36,15 +36,16 @@ baseline_hash := $(call hash,flow/update/baseline.tcl,$(update_hash))
 replace_hash := $(call hash,flow/update/replace.tcl,$(baseline_hash))
 repair_hash := $(call hash,flow/update/extract.tcl flow/update/repair.tcl flow/update/clock_skew.tcl flow/settings/update.mk,$(replace_hash))
 hold_hash := $(call hash,flow/update/extract.tcl flow/update/repair.tcl flow/settings/update.mk,$(repair_hash))
-update_final_hash := $(call hash,flow/update/relib.tcl flow/update/extract.tcl flow/update/frozen_except.py flow/settings/final.mk flow/final_rc.tcl,$(hold_hash))
+cuts_hash := $(call hash,flow/update/cuts.tcl flow/update/cut_keepouts.txt,$(hold_hash))
+update_final_hash := $(call hash,flow/update/relib.tcl flow/update/extract.tcl flow/update/frozen_except.py flow/settings/final.mk flow/final_rc.tcl,$(cuts_hash))
 
 update_stamp = $(UPDATE_BUILD)/stamps/$(1).$($(1)_hash)
-update_stages = baseline replace repair hold update_final
+update_stages = baseline replace repair hold cuts update_final
 clear_update_from = rm -f $(foreach s,$(wordlist $(1),$(words $(update_stages)),$(update_stages)),$(UPDATE_BUILD)/stamps/$(s).*)
 
 include flow/settings/update.mk
 
-.PHONY: kit update-baseline update-replace update-repair update-hold update
+.PHONY: kit update-baseline update-replace update-repair update-hold update-cuts update
 
 kit: $(KIT_BUILD)/stamps/kit.$(kit_hash)
 update-baseline: $(call update_stamp,baseline)
@@ -94,6 +95,7 @@ endef
 
 update-repair: $(call update_stamp,repair)
 update-hold: $(call update_stamp,hold)
+update-cuts: $(call update_stamp,cuts)
 update: $(call update_stamp,update_final) $(RESULTS)/1_2_yosys_kit.v
 
 # The synthesized netlist with its banned cells mapped by the same table, for the ECO
@@ -114,15 +116,24 @@ $(call update_stamp,hold): $(call update_stamp,repair)
 	$(call update_round,7_2_repair.odb,7_3_repair.odb,0)
 	touch $@
 
+# routed cuts kept clear of in-cell cuts where the router's LEF lacks the deck's rule
+$(call update_stamp,cuts): $(call update_stamp,hold)
+	$(call clear_update_from,5)
+	rm -f $(UPDATE_RESULTS)/7_4_*
+	$(ORFS_UPDATE) $(KIT_ARGS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/update/cuts.tcl RUN_LOG_NAME_STEM=7_4_cuts \
+	  UPDATE_INPUT=7_3_repair.odb UPDATE_OUTPUT=7_4_cuts.odb
+	test -s $(UPDATE_RESULTS)/7_4_cuts.odb
+	touch $@
+
 # the last round's timing at the updated rules, its database on the updated kit's LEF,
 # and the flow's final report and GDS on that
-$(call update_stamp,update_final): $(call update_stamp,hold)
-	$(call clear_update_from,5)
+$(call update_stamp,update_final): $(call update_stamp,cuts)
+	$(call clear_update_from,6)
 	rm -f $(UPDATE_RESULTS)/6_*
-	$(ORFS_UPDATE) $(KIT_ARGS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/update/extract.tcl RUN_LOG_NAME_STEM=7_3_repair_extract \
-	  UPDATE_INPUT=7_3_repair.odb
-	$(ORFS_UPDATE) $(KIT_ARGS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/update/relib.tcl RUN_LOG_NAME_STEM=7_4_relib \
-	  UPDATE_INPUT=7_3_repair.odb
+	$(ORFS_UPDATE) $(KIT_ARGS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/update/extract.tcl RUN_LOG_NAME_STEM=7_4_cuts_extract \
+	  UPDATE_INPUT=7_4_cuts.odb
+	$(ORFS_UPDATE) $(KIT_ARGS) run RUN_SCRIPT=$(KEYER_ROOT)/flow/update/relib.tcl RUN_LOG_NAME_STEM=7_5_relib \
+	  UPDATE_INPUT=7_4_cuts.odb
 	$(ORFS_UPDATE) $(KIT_ARGS) do-6_report do-gds
 	cp $(UPDATE_RESULTS)/6_1_fill.sdc $(UPDATE_RESULTS)/6_final.sdc
 	openroad -python -no_splash -exit flow/update/frozen_except.py $(FROZEN)/6_final.odb $(UPDATE_RESULTS)/6_final.odb \

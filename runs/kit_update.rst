@@ -85,6 +85,7 @@ Steps and figures
    replacement round            -3.1      +10.0    76.5           47.1           0       +2,529  19,608
    first timing round           +7.2      +4.3     59.5           41.3           0       +32     257
    second timing round          +10.2     +8.9     59.4           41.4           0       +71     147
+   cut keep-outs                +10.2     +8.8     59.4           40.7           0       0       1 (and 4 trunk nets)
    ============================ ========= ======== ============== ============== ======= ======= ===================
 
 The replacement round's detailed route of its 19,608 nets took 33 minutes
@@ -99,6 +100,34 @@ round again with such pins, whose cells are then routed anew, and the run of
 this record was started with that pin (the first attempt's log is kept as
 ``7_2_repair_first.log``). The second timing round added 71 hold buffers and
 swapped 2 cells to SLVT.
+
+Cut keep-outs
+-------------
+
+A DRC draw outside the sign-off's own (``--only drc --seed 2``, *DRC
+coverage*) found one V1.S.2 marker on the ECO database of commit 63c4573: the
+router had reached the CLK pin of ``_125513_``, the ICGx8DC that the first
+timing round widened in the chained gate pair of lane 0 stage 10, with a via
+from M1 that stood 4 nm across and 18 nm up from the pin's own cut inside the
+cell (the deck wants 23 nm corner to corner). The router's technology LEF has
+no corner-to-corner rule for V1, so its own check passed. The frozen database
+has a smaller gate there and no via at that place.
+
+The stage ``7_4_cuts`` (``flow/update/cuts.tcl``) reads the rows of
+``flow/update/cut_keepouts.txt``: for each named pin it puts a V1 obstruction
+30 nm round each of the pin's in-cell cuts (30 nm is the largest of the
+deck's V1 corner rules, V1.S.2 to V1.S.4), takes the wires off every net with
+a routed cut inside one, routes them again, removes the obstructions, and stops
+if a routed cut still stands inside a keep-out. On the second round's database
+it found the one cut of ``g_lane[0].u_lane.g_stage[10].u_clock_gate.gated_clk_part13``,
+routed that net again and ended with 0 markers after 3 passes in 19 minutes
+(peak 26.6 GB); the net now reaches the pin on M2 with no new V1 beside the
+cell's cuts. As the routing trap list warns, the router also rewrote parts of
+four clock-trunk nets with non-default rules (``clknet_0_vid_clk_root``,
+``clknet_1_0_0_vid_clk_root``, ``clknet_1_1_0_vid_clk_root``,
+``fab_clk_root``); no cell moved or changed. The flow's timing after the stage
+is setup +10.2 ps and hold +8.8 ps (one input-port endpoint, as before), and
+the hand-off views came out byte for byte as before.
 
 Hold after routing
 ------------------
@@ -151,11 +180,14 @@ named with its reason in ``signoff/keyer_update_frozen.toml``.
    =============================== ======================= ======================
    frozen, stock capacitance       212.6 to 288.3, 75.7    133.2 to 179.7, 46.5
    frozen, raised capacitance      215.2 to 291.9, 76.7    134.9 to 182.3, 47.4
-   ECO (final database)            224.1 to 283.5, 59.4    139.4 to 180.8, 41.4
+   ECO, second timing round        224.1 to 283.5, 59.4    139.4 to 180.8, 41.4
+   ECO (final database)            224.7 to 284.2, 59.4    140.1 to 180.8, 40.7
    =============================== ======================= ======================
 
-The earliest sinks are still lane 0 gate clones (224.1 ps) and the latest the
-matte gain registers, now of lane 1 (283.5 ps).
+The earliest sinks are still lane 0 gate clones (224.1 ps after the second
+round) and the latest the matte gain registers, now of lane 1 (283.5 ps). The
+keep-out stage's rewrites of the trunk nets moved every SS arrival by about
+0.6 ps.
 
 .. table:: vid_clk sinks of the frozen database by kind, SS, late arrivals (stock extraction)
 
@@ -216,9 +248,12 @@ Sign-off
 --------
 
 ``signoff run signoff/keyer_update.toml --record`` on the database that
-``make update`` built from commit 63c4573 ended ``SIGNOFF PASS keyer-update:
-31 passed; not applicable: antenna, levels, record`` at ``-j 8``
-(console output in ``runs/signoff_kit_update.txt``). It reads the updated
+``make update`` built from commit e33fd2a, with the cut keep-outs, ended
+``SIGNOFF PASS keyer-update: 31 passed; not applicable: antenna, levels,
+record`` at ``-j 6`` (console output in ``runs/signoff_kit_update.txt``); the
+database of commit 63c4573, before the keep-outs, had passed the same run with
+the same figures but hold (+15.2 ps). ``signoff run --release`` then passed on
+both databases (``runs/signoff_release.txt``). It reads the updated
 kit's LEF as ``[platform]`` and its Liberty and extraction rules in each
 ``[[corner]]``, and compares equivalence with the synthesized netlist mapped by
 the replacement table (``flow/update/map_netlist.py``), because the updated
@@ -227,31 +262,34 @@ Liberty lacks the banned cells.
 .. table:: Sign-off figures of both databases
 
    ============================= ======================== ==========================
-   figure                        frozen (ed16211 run)     kit-update ECO (63c4573)
+   figure                        frozen (ed16211 run)     kit-update ECO (e33fd2a)
    ============================= ======================== ==========================
    setup, func SS                +17.2 ps                 +10.2 ps
-   hold, FF (both modes)         +8.9 ps                  +15.2 ps
+   hold, FF (both modes)         +8.9 ps                  +15.5 ps
    setup, shift SS               +303.0 ps                +274.1 ps
    clock skew, registers         68.0 ps                  52.1 ps
-   clock latency, vid_clk SS     238.2 ps                 244.5 ps
+   clock latency, vid_clk SS     238.2 ps                 244.8 ps
    clock pin slew                35.7 ps                  39.4 ps
    IR drop VDD / VSS             2.19% / 1.65%            2.06% / 1.61%
    power, TT workload            71.68 mW                 72.69 mW
    placed cells                  80,197                   82,829
    cell area                     9,058.4 um2              9,260.4 um2
    utilization                   57.43%                   57.88%
-   wire length, vias             363,276 um, 741,303      366,567 um, 760,055
+   wire length, vias             363,276 um, 741,303      366,567 um, 760,054
    ============================= ======================== ==========================
 
 The ``frozen`` check against the frozen database passed with ports, pins, pin
 order, outline and placement kept: 2,632 cells added, 0 removed, 6,427
-resized, 35 moved (all excepted), 18,853 nets rerouted. Sign-off's hold figure
-(+15.2 ps) is better than the flow's +8.9 ps at ``in_pixel[28]_reg/D``
-because sign-off counts that port's budget from its own mean clock arrival.
+resized, 35 moved (all excepted), 18,853 nets rerouted (the five nets that the
+keep-out stage routed again were among them). Sign-off's hold figure
+(+15.5 ps, shift mode at FF, ``vid_rst_n`` to the reset synchronizer) is better
+than the flow's +8.8 ps at ``in_pixel[28]_reg/D`` because sign-off counts that
+port's budget from its own mean clock arrival.
 
 Checks of the project on the ECO database, ``make own-checks-update``:
-``checks/clock_tree.tcl`` at SS 224.1 to 283.5 ps, skew 59.4 ps, and at FF
-139.4 to 180.8 ps, skew 41.4 ps (limits 350 and 80 ps, PASS both); the scan
+``checks/clock_tree.tcl`` at SS 224.7 to 284.2 ps, skew 59.4 ps, and at FF
+140.1 to 180.8 ps, skew 40.7 ps (limits 350 and 80 ps, PASS both; the
+keep-out stage's trunk rewrites moved the SS insertion by under 1 ps); the scan
 shift through all 16 chains of the ECO netlist (7,036 scan flops) PASS; the
 four-state simulation PASS; the SLVT share 6.7% of 82,829 cells (limit 32%)
 PASS; the exception census of both SDCs PASS. ``make check-faults-update``
@@ -262,13 +300,13 @@ buffers have no wires.
 Not checked or limited
 ----------------------
 
-- The DRC deck ran on 103 of the die's 513 windows in the sign-off run; four
-  further draws on each database are recorded in *DRC coverage*. One of them
-  found a V1.S.2 marker on the routed output of the widened clock gate
-  ``g_lane[0].u_lane.g_stage[10].u_clock_gate.u_icg_part13``, which is open.
-- The flow's own hold figure reads +8.9 ps at one input-port endpoint after
-  the last round; every other endpoint is at +15.0 ps or more in the flow and
-  sign-off reads +15.2 ps. A further round was not run.
+- The DRC deck ran on 103 of the die's 513 windows in the sign-off run; six
+  further draws on each database are recorded in *DRC coverage*, and windows
+  that no draw covered are unchecked. The V1.S.2 marker that a draw found on
+  the database of commit 63c4573 is fixed by the keep-out stage above.
+- The flow's own hold figure reads +8.8 ps at one input-port endpoint after
+  the last stage; every other endpoint is at +15.0 ps or more in the flow and
+  sign-off reads +15.5 ps. A further round was not run.
 - Timing through the SRAM macros uses their typical-only views, as in the
   frozen sign-off.
 - The first timing round's run was started with the DRT-1231 pin of its first

@@ -25,10 +25,10 @@ keyer-update,die_area_um2,47014.4
 keyer-update,die_aspect,1.44096
 keyer-update,excepted_endpoints,2990
 keyer-update,exceptions,14
-keyer-update,hold_slack_ns,0.015226
+keyer-update,hold_slack_ns,0.015475
 keyer-update,max_delays_ns,1
 keyer-update,period_ns,1
-keyer-update,power_mw,72.6927
+keyer-update,power_mw,72.6928
 keyer-update,setup_slack_ns,0.010208
 keyer-update,synth_cells,71421
 keyer-update,timed_endpoints,31192

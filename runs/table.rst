@@ -33,14 +33,21 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    kit: timing round 1  63c4573        detailed route +7.2      0        +4.3      -        0 after 6 passes   -
    kit: timing round 2  63c4573        detailed route +10.2     0        +8.9      -        0 after 4 passes   -
    kit-update sign-off  63c4573        sign-off       +10.2     0        +15.2     -        SIGNOFF PASS       9,260 + 16,660 (final)
+   kit: DRC draw seed 2 63c4573        sign-off drc   -         -        -         -        FAIL: V1.S.2 (1)   -
+   kit: cut keep-outs   e33fd2a        detailed route +10.2     0        +8.8      -        0 after 3 passes   -
+   kit-update sign-off  e33fd2a        sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
+   release, ECO         e33fd2a        sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
+   release, frozen      e33fd2a        sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
 *Clock tree and global route*, *Mutant baseline on the RTL as Yosys reads it*,
 *First full pass: route, final layout and sign-off*, *Exception census*,
-*Kit-update ECO*. ``runs/signoff.csv`` is written by ``signoff run --record``
+*Kit-update ECO*, *DRC coverage*. ``runs/signoff.csv`` is written by ``signoff run --record``
 (rows ``keyer`` and ``keyer-update``); ``runs/signoff_first_pass.txt``,
 ``runs/signoff_frozen_recheck.txt`` and ``runs/signoff_kit_update.txt`` are
-the console output of those runs. The kit rows time the ECO database at the
+the console output of those runs, and ``runs/signoff_release.txt`` that
+of the two ``--release`` runs. The release rows are runs on the tree of commit
+e33fd2a; the frozen database in it is the one of commit 02fe3cb. The kit rows time the ECO database at the
 updated kit's raised capacitance with the flow's own timing, after each round's
 wires are extracted.

@@ -11,36 +11,43 @@ settings.
 
 ![routed keyer after the kit-update ECO](doc/images/keyer_update_routed.png)
 
-**Signed off, both databases.** The frozen database (the final layout of the
-commit 02fe3cb flow) passes `signoff run signoff/keyer.toml` under the
-specification's current limits and the corrected shift SDC: `SIGNOFF PASS`,
-30 checks passed (run of commit ed16211, `runs/signoff_frozen_recheck.txt`).
-The kit-update ECO database, which `make update` builds from the frozen one
-for the updated kit, passes `signoff run signoff/keyer_update.toml`:
-`SIGNOFF PASS keyer-update`, 31 checks passed (database of commit 63c4573,
-`runs/signoff_kit_update.txt`). Both rows are in `runs/signoff.csv`.
+**Release 1.0.** Both databases are signed off and handed off from the flow of
+commit e33fd2a. The frozen database (the final layout of the commit 02fe3cb
+flow, unchanged since) passes `signoff run signoff/keyer.toml`: `SIGNOFF PASS`,
+30 checks passed (recorded run of commit ed16211,
+`runs/signoff_frozen_recheck.txt`). The kit-update ECO database, which `make
+update` builds from the frozen one for the updated kit, passes `signoff run
+signoff/keyer_update.toml`: `SIGNOFF PASS keyer-update`, 31 checks passed
+(recorded run on the database of commit e33fd2a,
+`runs/signoff_kit_update.txt`). `signoff run --release` passes on both
+(`runs/signoff_release.txt`). Both recorded rows are in `runs/signoff.csv`.
+Release 1.0 is the commit that first carries this paragraph: its RTL, flow,
+constraints, committed views and sign-off configurations are those of commit
+e33fd2a, on whose tree, with the recorded rows of `runs/signoff.csv`, the
+release runs were made; it adds records and documents only.
 
 RTL freeze: the RTL is frozen at commit 4e15205. rtl/ has not changed since;
 the kit-update ECO is a script on the frozen database and changes no RTL.
 
 ## Targets and results
 
-Each figure names its run; frozen figures come from the frozen database of
-commit 02fe3cb (sign-off run of commit ed16211), ECO figures from the
-kit-update ECO database of commit 63c4573 at the updated kit's raised wire
-capacitance. The picture above is drawn by `flow/route_image.tcl` from the
-ECO database and scaled by `make update-route-report`.
+Frozen figures come from the frozen database of commit 02fe3cb (sign-off run
+of commit ed16211, release run on commit e33fd2a); ECO figures from the
+kit-update ECO database of commit e33fd2a at the updated kit's raised wire
+capacitance (recorded and release runs on that commit). The picture above is
+drawn by `flow/route_image.tcl` from the ECO database of commit e33fd2a and
+scaled by `make update-route-report`.
 
-| target | specification | frozen | kit-update ECO | run |
+| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | run |
 |---|---|---|---|---|
 | throughput | 2.0 Gpixel/s | 2.0 | 2.0 | `signoff run`, bench `test=workload` |
 | latency | at most 27 vid_clk cycles | 22 | 22 | `signoff run`, bench `test=workload` |
 | vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | +17.2 ps | +10.2 ps | `signoff run` (slack) |
 | shift mode setup, SS | WNS 0 at 10 ns | +303.0 ps | +274.1 ps | `signoff run` (slack) |
-| hold at FF | 0 | +8.9 ps, both modes | +15.2 ps, both modes | `signoff run` (slack) |
-| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.1 to 283.5 ps, skew 59.4 ps; FF 139.4 to 180.8 ps, skew 41.4 ps | `checks/clock_tree.tcl` on each final database |
+| hold at FF | 0 | +8.9 ps, both modes | +15.5 ps, both modes | `signoff run` (slack) |
+| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.7 to 284.2 ps, skew 59.4 ps; FF 140.1 to 180.8 ps, skew 40.7 ps | `checks/clock_tree.tcl` on each final database |
 | clock pin slew | 60 ps at TT | 35.7 ps | 39.4 ps | `signoff run` (clocks) |
-| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 35.0 ps | `signoff run` (sdc, clocks) |
+| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 34.7 ps | `signoff run` (sdc, clocks) |
 | cells | about 51,000 | 63,927 logic cells (80,197 placed with the tree, repair and taps) | 66,456 logic cells (82,829 placed) | `signoff run` (size, placement) |
 | SLVT share | at most 32% | 6.6% of cells | 6.7% of cells | `checks/vt_share.py` on each final netlist |
 | outline aspect and area | 1.3 to 1.6, at most 47,100 um2 | 1.441, 47,014 um2 | 1.441, 47,014 um2 (unchanged) | `signoff run` (goals) |
@@ -49,44 +56,46 @@ ECO database and scaled by `make update-route-report`.
 | outline, macros, pins after the ECO | unchanged | - | unchanged; 35 moved standard cells excepted | `signoff run` (frozen) |
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | `signoff run` (coverage) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
-| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,055 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 224 of 513 windows checked over five draws | sign-off run passes (103 windows); a further draw found one V1.S.2 marker, open (224 windows over five draws) | `signoff run` (drc, lvs), `make drc-coverage` |
+| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | `signoff run` (routing) |
+| DRC, LVS | clean | pass; 239 of 513 windows checked over seven draws | pass; 239 of 513 windows checked over seven draws | `signoff run` (drc, lvs), `make drc-coverage` |
 | IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
 | power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | `signoff run` (power) |
 | layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
 
 ## Status
 
-Closed: the specification, the model, the RTL and its testbench, the
-constraints, the flow from synthesis to GDS (scan, clock trees, routing,
-timing ECO), the kit-update ECO (`make kit`, `make update`), the full
-`signoff` run of both databases in both modes, the project's own checks on
-both final layouts, and the hand-off views of both databases (`make
-handoff`, with a check that both give the chip the same pins). `make signoff`
-rebuilds every result from a clean checkout and runs them all.
+Closed in release 1.0: the specification, the model, the RTL and its
+testbench, the constraints, the flow from synthesis to GDS (scan, clock trees,
+routing, timing ECO), the kit-update ECO (`make kit`, `make update`, including
+the cut keep-out stage that fixed the one DRC marker that a further draw
+found), the full `signoff` run of both databases in both modes and their
+release runs, the project's own checks on both final layouts, the hand-off
+views of both databases (`make handoff`, with a check that both give the chip
+the same pins) and the integration notes. `make signoff` rebuilds every result
+and runs them all.
 
 Open or limited, each written down in the run records:
 
-- The DRC deck runs on a sample of the die's windows. Each database has been
-  checked on 224 of 513 windows over five draws (*DRC coverage*); the other
-  windows have not been checked. On the ECO database the draw of seed 2 found
-  one V1 corner-spacing marker (V1.S.2) on the output net of a clock gate that
-  the ECO widened and routed again. It is open: its fix needs another ECO round
-  and a new sign-off, neither done yet.
-- The `rtl` check rests on 20,000 random cycles for 1,218 of 22,211 compare
-  points (the lane ratio products); the rest is proved.
+- The DRC deck runs on a sample of the die's windows. The frozen database has
+  been checked on 239 of 513 windows over seven draws and the ECO database on
+  239 (*DRC coverage*); every draw passed. The other windows have not been
+  checked, about 95 of them standard-cell windows away from the macros.
+- The `rtl` check rests on 20,000 random cycles for about 1,000 to 1,220 of
+  22,211 compare points (the lane ratio products; 1,218 in the frozen run,
+  1,220 in the ECO's); the rest is proved.
 - Timing through the SRAM macros uses their typical-only views.
-- The flow's own timing reads +8.9 ps of hold at one input-port endpoint of the
-  ECO database, where sign-off reads +15.2 ps over the design.
-- Release 1.0 is not declared. `signoff run --release` passes on both
-  databases (`runs/signoff_release_trial.txt`), but the ECO database carries
-  the V1.S.2 marker above, which a sample outside the sign-off's own draw
-  found, and the GDS is not handed to the chip with it.
+- The flow's own timing reads +8.8 ps of hold at one input-port endpoint of the
+  ECO database, where sign-off reads +15.5 ps over the design.
 - Known weaknesses of the design are listed in *Illampu-KEY design review*
   (DR-14 and DR-15: after a frame with missing lines, resynchronization can
   restart a frame apart when the plate source is not paced to the video) and
-  stay as the model's two strict expected failures. The cell count is 25%
-  over the plan's estimate of 51,000 (30% after the ECO).
+  stay as the model's two strict expected failures.
+- The cell count is 25% over the plan's estimate of 51,000 (30% after the ECO);
+  the specification's limits plan 102,000 cells and set no goal on the clock
+  tree, which the project's own clock-tree check covers (*Illampu-KEY design
+  review*, DR-12).
+- The timing round that first met DRT-1231 was recorded from a run started
+  with that pin given by hand; the flow now finds such pins itself.
 
 The design is one level, so flat timing is the command's own timing.
 
@@ -114,7 +123,9 @@ signoff/keyer.toml` and `signoff run signoff/keyer_update.toml`, the project's
 own checks on both final layouts (scan shift, four-state, clock tree at both
 corners, SLVT share, exception census, utilization) and `make check-faults`,
 which shows each own check failing on a bad input of its own. `make handoff`
-writes the views of both databases into `build/handoff/`.
+writes the views of both databases into `build/handoff/`, and `make -j 4
+drc-coverage` runs the six further DRC draws of each database and lists the
+windows they covered.
 
 ## Layout of the repository
 

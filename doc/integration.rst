@@ -66,6 +66,23 @@ shows it stopping on the frozen database with the updated kit, which lacks the
 banned cells. Timing through the SRAM macros rests on typical-only views and
 is an estimate.
 
+What each timing model holds and leaves out, read from ``flow/handoff.tcl`` and
+the SDC that it reads (``model.sdc``):
+
+- one corner each: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+  with the parasitics that its own session extracted from the database;
+- the functional mode only: ``scan_en`` and ``test_mode`` are held at 0 by
+  case analysis, so the scan shift paths are not in the models, and the chip
+  times its scan links from ``keyer_shift.sdc``;
+- the SDC's 5% derates (early 0.95, late 1.05 on cells and nets), and the
+  SRAM macros' typical-only views derated by 10% (early 0.90, late 1.10 on
+  their cells), at every corner; the SRAM arcs are therefore estimates;
+- clock arrivals counted from the clock pins with the source latency set to
+  0, and no ``set_driving_cell`` on the inputs, since the chip's own drivers
+  stand ahead of them;
+- no crosstalk, no power and no internal register-to-register paths, which
+  the block's own sign-off covers.
+
 Pins
 ----
 

@@ -2,19 +2,39 @@
 
 import argparse
 import math
+import re
+import statistics
 import sys
 from pathlib import Path
 
 import klayout.db as kdb
 
+# the first point of each marker in a KLayout report database
+MARKER = re.compile(r"<value>[a-z-]*: \(([-\d.]+),([-\d.]+)")
+
+
+def iou(a, b):
+    """Intersection over union of two boxes (x0, y0, x1, y1)."""
+    w = min(a[2], b[2]) - max(a[0], b[0])
+    h = min(a[3], b[3]) - max(a[1], b[1])
+    if w <= 0 or h <= 0:
+        return 0.0
+    inter = w * h
+    return inter / ((a[2] - a[0]) * (a[3] - a[1]) + (b[2] - b[0]) * (b[3] - b[1]) - inter)
+
 
 def windows(folder):
-    # the die is cut into a grid of windows of at most 10 um; each window's GDS keeps
-    # the die's outline, and its cells stand a little past the window's edges
-    found = set()
+    # The die is cut into a grid of windows of at most 10 um; each window's GDS keeps
+    # the die's outline, and the cells and grid shapes that touch the window stand
+    # whole in it, a little past its edges. The shapes of the layers that span about
+    # one window give the window's content box, which is matched with the windows
+    # around its centre. A window beside a macro holds only a strip, whose centre can
+    # lie in the next window: the windows of one draw are distinct, so a window
+    # taken by a better match passes such a file to its next best one.
     files = sorted((folder / "drc").glob("window*.gds"))
     if not files:
         raise SystemExit("drc_windows: no window GDS in %s" % folder)
+    choices = []
     for path in files:
         layout = kdb.Layout()
         layout.read(str(path))
@@ -22,17 +42,49 @@ def windows(folder):
         die = top.dbbox()
         columns = math.ceil(die.width() / 10.0)
         rows = math.ceil(die.height() / 10.0)
+        width, height = die.width() / columns, die.height() / rows
         boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
         # layers whose shapes in the window span about one window (over a macro only a few do)
-        boxes = [box for box in boxes if not box.empty() and 2.0 <= box.width() <= 15.0 and 2.0 <= box.height() <= 15.0]
+        boxes = [box for box in boxes if not box.empty() and 1.0 <= box.width() <= 15.0 and 1.0 <= box.height() <= 15.0]
         if not boxes:
             raise SystemExit("drc_windows: %s holds no window-sized shapes" % path)
-        centre_x = sorted(box.center().x for box in boxes)[len(boxes) // 2]
-        centre_y = sorted(box.center().y for box in boxes)[len(boxes) // 2]
-        found.add((int(centre_x / (die.width() / columns)), int(centre_y / (die.height() / rows))))
-    if len(found) != len(files):
-        raise SystemExit("drc_windows: %d window files in %s give %d windows" % (len(files), folder, len(found)))
-    return found
+        middle = len(boxes) // 2
+        content = (sorted(box.left for box in boxes)[middle], sorted(box.bottom for box in boxes)[middle],
+                   sorted(box.right for box in boxes)[middle], sorted(box.top for box in boxes)[middle])
+        column = int((content[0] + content[2]) / 2 / width)
+        row = int((content[1] + content[3]) / 2 / height)
+        ranked = []
+        for c in range(max(0, column - 1), min(columns, column + 2)):
+            for r in range(max(0, row - 1), min(rows, row + 2)):
+                score = iou(content, (c * width, r * height, (c + 1) * width, (r + 1) * height))
+                if score > 0.0:
+                    ranked.append((score, (c, r)))
+        if not ranked:
+            raise SystemExit("drc_windows: %s matches no window around (%d, %d)" % (path, column, row))
+        choices.append((path, sorted(ranked, reverse=True)))
+    found = {}
+    moved = 0
+    for path, ranked in sorted(choices, key=lambda choice: -choice[1][0][0]):
+        free = [window for score, window in ranked if window not in found]
+        if not free:
+            raise SystemExit("drc_windows: %s finds every window around it taken" % path)
+        moved += free[0] != ranked[0][1]
+        found[free[0]] = path
+    # The deck's markers in each window (those that stock cells give too) must lie
+    # in the window chosen, within 1.5 um of its edges, where whole cells stand past it.
+    for (c, r), path in found.items():
+        report = path.with_suffix(".lyrdb")
+        if not report.exists():
+            raise SystemExit("drc_windows: %s has no marker database %s" % (path, report.name))
+        points = [(float(x), float(y)) for x, y in MARKER.findall(report.read_text())]
+        if not points:
+            continue
+        x = statistics.median(point[0] for point in points)
+        y = statistics.median(point[1] for point in points)
+        if not (c * width - 1.5 <= x <= (c + 1) * width + 1.5 and r * height - 1.5 <= y <= (r + 1) * height + 1.5):
+            raise SystemExit("drc_windows: the markers of %s lie at (%.2f, %.2f), outside its window, column %d row %d"
+                             % (report, x, y, c, r))
+    return found, moved
 
 
 def macro_boxes(def_path, lef_paths):
@@ -84,14 +136,20 @@ def main():
     parser.add_argument("--total", type=int, required=True, help="windows of the die")
     parser.add_argument("--def", dest="def_path", type=Path, help="the database's DEF, to place the unchecked windows against its macros")
     parser.add_argument("--lef", nargs="*", default=[], type=Path, help="LEF files of the macros")
+    parser.add_argument("--map", action="store_true", help="list the window of each window file")
     arguments = parser.parse_args()
 
     union = set()
     for folder in arguments.runs:
-        drawn = windows(folder)
+        taken, moved = windows(folder)
+        drawn = set(taken)
+        if arguments.map:
+            for window, path in sorted(taken.items()):
+                print("  %s column %d row %d" % (path.name, window[0], window[1]))
         new = len(drawn - union)
         union |= drawn
-        print("%-40s %4d windows, %4d not in the runs above, union %4d of %d" % (folder.name, len(drawn), new, len(union), arguments.total))
+        print("%-40s %4d windows, %4d not in the runs above, union %4d of %d, %d by a next best match"
+              % (folder.name, len(drawn), new, len(union), arguments.total, moved))
     print("unchecked windows: %d of %d" % (arguments.total - len(union), arguments.total))
     if arguments.def_path:
         (dx0, dy0, dx1, dy1), boxes = macro_boxes(arguments.def_path, arguments.lef)

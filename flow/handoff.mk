@@ -111,9 +111,9 @@ test-handoff-liberty: $(call stamp,eco) $(HANDOFF_UPDATE_LIBERTY_DIR)
 	  openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff.tcl > $(LIBERTY_TEST)/tt.log 2>&1
 	grep "FLW-0951.*AOI31xp33_ASAP7_75t_L" $(LIBERTY_TEST)/tt.log
 
-# six more draws of the sampled DRC windows on each database, the windows they covered,
+# eight more draws of the sampled DRC windows on each database, the windows they covered,
 # and where the unchecked windows lie against the macros
-DRC_SEEDS := 1 2 3 4 5 6
+DRC_SEEDS := 1 2 3 4 5 6 7 8
 DRC_MACRO_LEFS := $(KIT_DIR)/lef/fakeram7_2048x39.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 DRC_FROZEN_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_frozen_seed%)
 DRC_UPDATE_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_update_seed%)
@@ -122,8 +122,12 @@ $(DRC_FROZEN_RUNS): $(SIGNOFF_OUT)/drc_frozen_seed%:
 	signoff run signoff/keyer.toml --only drc --seed $* -j 3 --out $@ > $@.log 2>&1
 $(DRC_UPDATE_RUNS): $(SIGNOFF_OUT)/drc_update_seed%:
 	signoff run signoff/keyer_update.toml --only drc --seed $* -j 3 --out $@ > $@.log 2>&1
+# the window lister stops on a draw whose window layouts and markers disagree
+.PHONY: test-drc-windows
+test-drc-windows:
+	PYTHON=$(PYTHON) tests/faults/drc_windows.sh $(SIGNOFF_OUT)/keyer_update $(KEYER_ROOT)/build/checks/drc_windows_faults
 # make -j 4 drc-coverage runs four draws side by side
-drc-coverage: $(DRC_FROZEN_RUNS) $(DRC_UPDATE_RUNS)
+drc-coverage: $(DRC_FROZEN_RUNS) $(DRC_UPDATE_RUNS) test-drc-windows
 	$(PYTHON) checks/drc_windows.py $(SIGNOFF_OUT)/keyer $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_frozen_seed%) --total 513 \
 	  --def $(FINAL)/6_final.def --lef $(DRC_MACRO_LEFS)
 	$(PYTHON) checks/drc_windows.py $(SIGNOFF_OUT)/keyer_update $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_update_seed%) --total 513 \

@@ -3,46 +3,57 @@ DRC coverage
 
 Sign-off's ``drc`` check runs the kit's KLayout deck on a sample of the die's
 513 windows of at most 10 um (103 a run), and ``--seed`` draws another sample.
-Each database was checked by its sign-off run and by six more draws (``make
+Each database was checked by its sign-off run and by eight more draws (``make
 -j 4 drc-coverage``, each draw with its own ``--out``). The windows of each
 draw were read back from the window layouts that the check leaves in its
-folder by ``checks/drc_windows.py``, which places each window by the median
-centre of its window-sized layers, and which places the windows that no draw
-covered against the macros of the database's DEF::
+folder by ``checks/drc_windows.py``. It takes the median box of the layers
+whose shapes in a window layout span about one window, matches that box with
+the grid windows around its centre, and stops unless the markers that the deck
+gave in that layout (those that stock cells give too) lie in the window chosen,
+within 1.5 um of its edges; ``make test-drc-windows`` shows it stopping when
+two windows' marker databases are swapped. An earlier version placed each
+window by the centre alone; it put a narrow window beside a flare SRAM into
+its neighbour, which its own count of distinct windows caught on seed 8.
+The listings, with the unchecked windows placed against the macros of each
+database's DEF::
 
-   frozen database (sign-off run of commit ed16211, seeds 1 to 6)
-   keyer                                     103 windows,  103 not in the runs above, union  103 of 513
-   drc_frozen_seed1                          103 windows,   54 not in the runs above, union  157 of 513
-   drc_frozen_seed2                          103 windows,   34 not in the runs above, union  191 of 513
-   drc_frozen_seed3                          103 windows,   24 not in the runs above, union  215 of 513
-   drc_frozen_seed4                          103 windows,    9 not in the runs above, union  224 of 513
-   drc_frozen_seed5                          103 windows,   11 not in the runs above, union  235 of 513
-   drc_frozen_seed6                          103 windows,    4 not in the runs above, union  239 of 513
-   unchecked windows: 274 of 513
+   frozen database (sign-off run of commit ed16211, seeds 1 to 8)
+   keyer                                     103 windows,  103 not in the runs above, union  103 of 513, 0 by a next best match
+   drc_frozen_seed1                          103 windows,   54 not in the runs above, union  157 of 513, 0 by a next best match
+   drc_frozen_seed2                          103 windows,   34 not in the runs above, union  191 of 513, 0 by a next best match
+   drc_frozen_seed3                          103 windows,   24 not in the runs above, union  215 of 513, 0 by a next best match
+   drc_frozen_seed4                          103 windows,    9 not in the runs above, union  224 of 513, 0 by a next best match
+   drc_frozen_seed5                          103 windows,   11 not in the runs above, union  235 of 513, 0 by a next best match
+   drc_frozen_seed6                          103 windows,    3 not in the runs above, union  238 of 513, 0 by a next best match
+   drc_frozen_seed7                          103 windows,    9 not in the runs above, union  247 of 513, 0 by a next best match
+   drc_frozen_seed8                          103 windows,    6 not in the runs above, union  253 of 513, 0 by a next best match
+   unchecked windows: 260 of 513
    6 macros; windows wholly over a macro, partly, and without one:
-     checked      4   70  165
-     unchecked   80   99   95
+     checked      8   76  169
+     unchecked   76   93   91
 
-   kit-update ECO database (database of commit e33fd2a, sign-off run and seeds 1 to 6)
-   keyer_update                              103 windows,  103 not in the runs above, union  103 of 513
-   drc_update_seed1                          103 windows,   53 not in the runs above, union  156 of 513
-   drc_update_seed2                          103 windows,   35 not in the runs above, union  191 of 513
-   drc_update_seed3                          103 windows,   24 not in the runs above, union  215 of 513
-   drc_update_seed4                          103 windows,    9 not in the runs above, union  224 of 513
-   drc_update_seed5                          103 windows,   11 not in the runs above, union  235 of 513
-   drc_update_seed6                          103 windows,    4 not in the runs above, union  239 of 513
-   unchecked windows: 274 of 513
+   kit-update ECO database (database of commit e33fd2a, sign-off run and seeds 1 to 8)
+   keyer_update                              103 windows,  103 not in the runs above, union  103 of 513, 0 by a next best match
+   drc_update_seed1                          103 windows,   53 not in the runs above, union  156 of 513, 0 by a next best match
+   drc_update_seed2                          103 windows,   35 not in the runs above, union  191 of 513, 0 by a next best match
+   drc_update_seed3                          103 windows,   24 not in the runs above, union  215 of 513, 0 by a next best match
+   drc_update_seed4                          103 windows,    9 not in the runs above, union  224 of 513, 0 by a next best match
+   drc_update_seed5                          103 windows,   11 not in the runs above, union  235 of 513, 0 by a next best match
+   drc_update_seed6                          103 windows,    3 not in the runs above, union  238 of 513, 0 by a next best match
+   drc_update_seed7                          103 windows,    9 not in the runs above, union  247 of 513, 0 by a next best match
+   drc_update_seed8                          103 windows,    6 not in the runs above, union  253 of 513, 0 by a next best match
+   unchecked windows: 260 of 513
    6 macros; windows wholly over a macro, partly, and without one:
-     checked      4   70  165
-     unchecked   80   99   95
+     checked      8   76  169
+     unchecked   76   93   91
 
-A seed draws the same windows on both databases, which share the die. Each
-new draw overlaps the earlier ones more, so the union grows slowly: the fifth
-and sixth draws added 11 and 4 windows. The sample is not uniform over the
-die. Of the 274 unchecked windows of each database, 80 lie wholly over an SRAM
-macro (the SRAMs have no layout of their own here: black boxes), 99
-partly, and 95 away from any macro; those 95 are standard-cell windows that no
-draw has checked.
+A seed draws nearly the same windows on both databases: the draws of seeds 1,
+2, 4, 7 and 8 differ by one or two windows between them. Each new draw overlaps
+the earlier ones more, so the union grows slowly: the last four draws added 11,
+3, 9 and 6 windows. The sample is not uniform over the die. Of the 260
+unchecked windows of each database, 76 lie wholly over an SRAM macro (the
+SRAMs' layouts are black boxes), 93 partly, and 91 away from any macro; those
+91 are standard-cell windows that no draw has checked.
 
 Every frozen draw passed, and every draw on the ECO database of commit
 e33fd2a passed.
@@ -70,6 +81,6 @@ The fix is the ECO stage ``7_4_cuts`` (run record *Kit-update ECO*, *Cut
 keep-outs*): a V1 keep-out of 30 nm round each in-cell cut of that pin while
 the net is routed again. The net now reaches the pin on its M2 strap with a
 V2 via and no V1 of its own. The database of commit e33fd2a passed the same
-draw (seed 2) and the other five, and its sign-off run. Routed cuts beside
+draw (seed 2) and the other seven, and its sign-off run. Routed cuts beside
 in-cell cuts of other cells in windows that no draw covered have not been
 checked.

@@ -57,7 +57,7 @@ scaled by `make update-route-report`.
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | `signoff run` (coverage) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
 | routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 239 of 513 windows checked over seven draws | pass; 239 of 513 windows checked over seven draws | `signoff run` (drc, lvs), `make drc-coverage` |
+| DRC, LVS | clean | pass; 253 of 513 windows checked over nine draws | pass; 253 of 513 windows checked over nine draws | `signoff run` (drc, lvs), `make drc-coverage` |
 | IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
 | power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | `signoff run` (power) |
 | layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
@@ -76,13 +76,13 @@ and runs them all.
 
 Open or limited, each written down in the run records:
 
-- The DRC deck runs on a sample of the die's windows. The frozen database has
-  been checked on 239 of 513 windows over seven draws and the ECO database on
-  239 (*DRC coverage*); every draw passed. The other windows have not been
-  checked, about 95 of them standard-cell windows away from the macros.
-- The `rtl` check rests on 20,000 random cycles for about 1,000 to 1,220 of
-  22,211 compare points (the lane ratio products; 1,218 in the frozen run,
-  1,220 in the ECO's); the rest is proved.
+- The DRC deck runs on a sample of the die's windows. Each database has been
+  checked on 253 of 513 windows over nine draws (*DRC coverage*); every draw
+  passed. The other 260 windows have not been checked, 91 of them
+  standard-cell windows away from the macros.
+- The `rtl` check rests on 20,000 random cycles for 1,218 (frozen) and 1,220
+  (ECO) of 22,211 compare points in the release runs, the lane ratio
+  products; the rest is proved.
 - Timing through the SRAM macros uses their typical-only views.
 - The flow's own timing reads +8.8 ps of hold at one input-port endpoint of the
   ECO database, where sign-off reads +15.5 ps over the design.
@@ -124,7 +124,7 @@ own checks on both final layouts (scan shift, four-state, clock tree at both
 corners, SLVT share, exception census, utilization) and `make check-faults`,
 which shows each own check failing on a bad input of its own. `make handoff`
 writes the views of both databases into `build/handoff/`, and `make -j 4
-drc-coverage` runs the six further DRC draws of each database and lists the
+drc-coverage` runs the eight further DRC draws of each database and lists the
 windows they covered.
 
 ## Layout of the repository

@@ -111,9 +111,9 @@ test-handoff-liberty: $(call stamp,eco) $(HANDOFF_UPDATE_LIBERTY_DIR)
 	  openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff.tcl > $(LIBERTY_TEST)/tt.log 2>&1
 	grep "FLW-0951.*AOI31xp33_ASAP7_75t_L" $(LIBERTY_TEST)/tt.log
 
-# eight more draws of the sampled DRC windows on each database, the windows they covered,
+# ten more draws of the sampled DRC windows on each database, the windows they covered,
 # and where the unchecked windows lie against the macros
-DRC_SEEDS := 1 2 3 4 5 6 7 8
+DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10
 DRC_MACRO_LEFS := $(KIT_DIR)/lef/fakeram7_2048x39.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 DRC_FROZEN_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_frozen_seed%)
 DRC_UPDATE_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_update_seed%)

@@ -3,7 +3,7 @@ DRC coverage
 
 Sign-off's ``drc`` check runs the kit's KLayout deck on a sample of the die's
 513 windows of at most 10 um (103 a run), and ``--seed`` draws another sample.
-Each database was checked by its sign-off run and by eight more draws (``make
+Each database was checked by its sign-off run and by ten more draws (``make
 -j 4 drc-coverage``, each draw with its own ``--out``). The windows of each
 draw were read back from the window layouts that the check leaves in its
 folder by ``checks/drc_windows.py``. It takes the median box of the layers
@@ -17,7 +17,7 @@ its neighbour, which its own count of distinct windows caught on seed 8.
 The listings, with the unchecked windows placed against the macros of each
 database's DEF::
 
-   frozen database (sign-off run of commit ed16211, seeds 1 to 8)
+   frozen database (sign-off run of commit ed16211, seeds 1 to 10)
    keyer                                     103 windows,  103 not in the runs above, union  103 of 513, 0 by a next best match
    drc_frozen_seed1                          103 windows,   54 not in the runs above, union  157 of 513, 0 by a next best match
    drc_frozen_seed2                          103 windows,   34 not in the runs above, union  191 of 513, 0 by a next best match
@@ -27,12 +27,14 @@ database's DEF::
    drc_frozen_seed6                          103 windows,    3 not in the runs above, union  238 of 513, 0 by a next best match
    drc_frozen_seed7                          103 windows,    9 not in the runs above, union  247 of 513, 0 by a next best match
    drc_frozen_seed8                          103 windows,    6 not in the runs above, union  253 of 513, 0 by a next best match
-   unchecked windows: 260 of 513
+   drc_frozen_seed9                          103 windows,   11 not in the runs above, union  264 of 513, 0 by a next best match
+   drc_frozen_seed10                         103 windows,    3 not in the runs above, union  267 of 513, 0 by a next best match
+   unchecked windows: 246 of 513
    6 macros; windows wholly over a macro, partly, and without one:
-     checked      8   76  169
-     unchecked   76   93   91
+     checked     10   81  176
+     unchecked   74   88   84
 
-   kit-update ECO database (database of commit e33fd2a, sign-off run and seeds 1 to 8)
+   kit-update ECO database (database of commit e33fd2a, sign-off run and seeds 1 to 10)
    keyer_update                              103 windows,  103 not in the runs above, union  103 of 513, 0 by a next best match
    drc_update_seed1                          103 windows,   53 not in the runs above, union  156 of 513, 0 by a next best match
    drc_update_seed2                          103 windows,   35 not in the runs above, union  191 of 513, 0 by a next best match
@@ -42,18 +44,20 @@ database's DEF::
    drc_update_seed6                          103 windows,    3 not in the runs above, union  238 of 513, 0 by a next best match
    drc_update_seed7                          103 windows,    9 not in the runs above, union  247 of 513, 0 by a next best match
    drc_update_seed8                          103 windows,    6 not in the runs above, union  253 of 513, 0 by a next best match
-   unchecked windows: 260 of 513
+   drc_update_seed9                          103 windows,   11 not in the runs above, union  264 of 513, 0 by a next best match
+   drc_update_seed10                         103 windows,    3 not in the runs above, union  267 of 513, 0 by a next best match
+   unchecked windows: 246 of 513
    6 macros; windows wholly over a macro, partly, and without one:
-     checked      8   76  169
-     unchecked   76   93   91
+     checked     10   81  176
+     unchecked   74   88   84
 
 A seed draws nearly the same windows on both databases: the draws of seeds 1,
 2, 4, 7 and 8 differ by one or two windows between them. Each new draw overlaps
-the earlier ones more, so the union grows slowly: the last four draws added 11,
-3, 9 and 6 windows. The sample is not uniform over the die. Of the 260
-unchecked windows of each database, 76 lie wholly over an SRAM macro (the
-SRAMs' layouts are black boxes), 93 partly, and 91 away from any macro; those
-91 are standard-cell windows that no draw has checked.
+the earlier ones more, so the union grows slowly: the last six draws added 11,
+3, 9, 6, 11 and 3 windows. The sample is not uniform over the die. Of the 246
+unchecked windows of each database, 74 lie wholly over an SRAM macro (the
+SRAMs' layouts are black boxes), 88 partly, and 84 away from any macro; those
+84 are standard-cell windows that no draw has checked.
 
 Every frozen draw passed, and every draw on the ECO database of commit
 e33fd2a passed.
@@ -81,6 +85,6 @@ The fix is the ECO stage ``7_4_cuts`` (run record *Kit-update ECO*, *Cut
 keep-outs*): a V1 keep-out of 30 nm round each in-cell cut of that pin while
 the net is routed again. The net now reaches the pin on its M2 strap with a
 V2 via and no V1 of its own. The database of commit e33fd2a passed the same
-draw (seed 2) and the other seven, and its sign-off run. Routed cuts beside
+draw (seed 2) and the other nine, and its sign-off run. Routed cuts beside
 in-cell cuts of other cells in windows that no draw covered have not been
 checked.

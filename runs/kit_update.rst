@@ -300,7 +300,7 @@ buffers have no wires.
 Not checked or limited
 ----------------------
 
-- The DRC deck ran on 103 of the die's 513 windows in the sign-off run; eight
+- The DRC deck ran on 103 of the die's 513 windows in the sign-off run; ten
   further draws on each database are recorded in *DRC coverage*, and windows
   that no draw covered are unchecked. The V1.S.2 marker that a draw found on
   the database of commit 63c4573 is fixed by the keep-out stage above.

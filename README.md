@@ -57,7 +57,7 @@ scaled by `make update-route-report`.
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | `signoff run` (coverage) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
 | routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 253 of 513 windows checked over nine draws | pass; 253 of 513 windows checked over nine draws | `signoff run` (drc, lvs), `make drc-coverage` |
+| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | `signoff run` (drc, lvs), `make drc-coverage` |
 | IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
 | power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | `signoff run` (power) |
 | layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
@@ -77,8 +77,8 @@ and runs them all.
 Open or limited, each written down in the run records:
 
 - The DRC deck runs on a sample of the die's windows. Each database has been
-  checked on 253 of 513 windows over nine draws (*DRC coverage*); every draw
-  passed. The other 260 windows have not been checked, 91 of them
+  checked on 267 of 513 windows over eleven draws (*DRC coverage*); every
+  draw passed. The other 246 windows have not been checked, 84 of them
   standard-cell windows away from the macros.
 - The `rtl` check rests on 20,000 random cycles for 1,218 (frozen) and 1,220
   (ECO) of 22,211 compare points in the release runs, the lane ratio
@@ -124,7 +124,7 @@ own checks on both final layouts (scan shift, four-state, clock tree at both
 corners, SLVT share, exception census, utilization) and `make check-faults`,
 which shows each own check failing on a bad input of its own. `make handoff`
 writes the views of both databases into `build/handoff/`, and `make -j 4
-drc-coverage` runs the eight further DRC draws of each database and lists the
+drc-coverage` runs the ten further DRC draws of each database and lists the
 windows they covered.
 
 ## Layout of the repository

@@ -52,7 +52,7 @@ database's DEF::
      unchecked   74   88   84
 
 A seed draws nearly the same windows on both databases: the draws of seeds 1,
-2, 4, 7 and 8 differ by one or two windows between them. Each new draw overlaps
+2, 4, 7, 8 and 10 differ by one or two windows between them. Each new draw overlaps
 the earlier ones more, so the union grows slowly: the last six draws added 11,
 3, 9, 6, 11 and 3 windows. The sample is not uniform over the die. Of the 246
 unchecked windows of each database, 74 lie wholly over an SRAM macro (the

@@ -29,9 +29,26 @@ raised so that no other run would be stopped in its place.
                                     byte-identical; ``6_final.spef`` identical but
                                     for its date line; ``6_final.gds`` identical
                                     in KLayout's layout comparison (248 cells)
-   kit-update ECO database          @UPDATE@
+   kit-update replacement round     ``7_1_replace.def``, ``.v`` and counts
+                                    byte-identical
+   kit-update first timing round    the first attempt stopped with DRT-1231 on
+                                    the same pin as the recorded run's first
+                                    attempt, and ``flow/update.mk`` ran the round
+                                    again with that pin by itself;
+                                    ``7_2_repair.def``, ``.v`` and counts
+                                    byte-identical
+   kit-update second timing round   ``7_3_repair.def``, ``.v`` and counts
+                                    byte-identical
+   kit-update cut keep-outs         ``7_4_cuts.def``, ``.v`` and counts
+                                    byte-identical; the same one net routed again
    ================================ ================================================
 
-The stamps of every stage carry the same content hashes in both builds. Not
-run in the clean folder: ``make signoff``'s sign-off runs and own checks,
-which read the same files as those compared above, and ``make handoff``.
+The stamps of every stage carry the same content hashes in both builds. The
+ECO's last stage (extraction, the DEF read onto the updated kit's LEF, the final
+report and the GDS), which reads only the ``7_4_cuts`` database compared above,
+was still running in the clean folder when this record was written, so the
+ECO's final ``6_final`` files of the clean build were not compared. Not run in
+the clean folder: ``make signoff``'s sign-off runs and own checks, and ``make
+handoff``. The rebuild took about two hours for the frozen database (besides
+the 40 minutes lost to the stopped route) and two and a half for the ECO up to
+its last stage.

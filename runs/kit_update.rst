@@ -310,4 +310,5 @@ Not checked or limited
 - Timing through the SRAM macros uses their typical-only views, as in the
   frozen sign-off.
 - The first timing round's run was started with the DRT-1231 pin of its first
-  attempt; a clean build finds that pin itself and runs the round again.
+  attempt; the clean rebuild of commit e33fd2a found that pin itself, ran the
+  round again and gave the same database (*Clean rebuild*).

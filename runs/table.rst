@@ -43,7 +43,7 @@ give the causes and fixes. A dash is a figure that the stage does not have.
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
 *Clock tree and global route*, *Mutant baseline on the RTL as Yosys reads it*,
 *First full pass: route, final layout and sign-off*, *Exception census*,
-*Kit-update ECO*, *DRC coverage*. ``runs/signoff.csv`` is written by ``signoff run --record``
+*Kit-update ECO*, *DRC coverage*, *Clean rebuild*. ``runs/signoff.csv`` is written by ``signoff run --record``
 (rows ``keyer`` and ``keyer-update``); ``runs/signoff_first_pass.txt``,
 ``runs/signoff_frozen_recheck.txt`` and ``runs/signoff_kit_update.txt`` are
 the console output of those runs, and ``runs/signoff_release.txt`` that

@@ -72,7 +72,8 @@ found), the full `signoff` run of both databases in both modes and their
 release runs, the project's own checks on both final layouts, the hand-off
 views of both databases (`make handoff`, with a check that both give the chip
 the same pins) and the integration notes. `make signoff` rebuilds every result
-and runs them all.
+and runs them all; a clean clone reproduced the frozen database and the ECO
+up to its last stage exactly (*Clean rebuild*).
 
 Open or limited, each written down in the run records:
 
@@ -95,7 +96,10 @@ Open or limited, each written down in the run records:
   tree, which the project's own clock-tree check covers (*Illampu-KEY design
   review*, DR-12).
 - The timing round that first met DRT-1231 was recorded from a run started
-  with that pin given by hand; the flow now finds such pins itself.
+  with that pin given by hand; a rebuild from a clean clone of commit e33fd2a
+  found the pin itself and gave the same databases byte for byte through the
+  ECO's cut keep-out stage (*Clean rebuild*); its last stage and the sign-off
+  runs were not repeated there.
 
 The design is one level, so flat timing is the command's own timing.
 

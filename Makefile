@@ -210,3 +210,4 @@ clean-flow:
 include flow/backend.mk
 include flow/update.mk
 include flow/handoff.mk
+include eco/resync.mk

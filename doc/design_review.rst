@@ -51,12 +51,14 @@ their plusargs in ``design.json``.
           the start-of-frame flag, and both streams stop for good.            in either direction, is a marker error. Open: with a plate
                                                                               source that is not paced to the video, the streams can
                                                                               restart a frame apart and stay so (seen in ``test=markers``
-                                                                              and in the model's strict expected failures).
+                                                                              and in the model's strict expected failures). Closed in
+                                                                              release 1.1 by DR-19.
    DR-15  After a flush the plate resynchronizes on a later frame    high     While resynchronizing, the video is accepted and discarded,   ``test=markers``
           than the video, which waits for it and stalls live video            the plate locks on a start-of-frame only while the video is
           or hangs.                                                           two lines into its frame, and the video is held for at most
                                                                               about two lines. A frame one line longer in the video than
-                                                                              in the plate can cost more than one extra frame (open).
+                                                                              in the plate can cost more than one extra frame. Closed in
+                                                                              release 1.1 by DR-19.
    DR-16  The asynchronous assertion of ``vid_rst_n`` reaches the    high     The reset is synchronized on assertion too, and clears the    ``test=video_reset``,
           ready outputs and flop inputs in their setup window, so             readys a cycle before the core, with no combinational gate    ``test=reset_min``
           the crossbar loses or repeats a pair.                               on the outputs.
@@ -67,3 +69,44 @@ their plusargs in ``design.json``.
           plate's and the video's start-of-frame takes effect a               plate's start-of-frame and takes effect at the same frame's
           frame before the boundaries.                                        video start-of-frame.
    ====== ========================================================== ======== ============================================================ ==========================
+
+Release 1.1
+-----------
+
+After release 1.0, the model's two strict expected failures and the open parts
+of DR-14 and DR-15 showed that resynchronization can stop both streams for
+good with a frame-buffer engine that stays a line ahead of the video. Release
+1.1 changes the RTL for that reason alone, as a functional ECO on the
+kit-update database. Its plan was reviewed in the same way before the change.
+Runs named here are those of the release 1.1 design description
+(``eco/design.json``); model tests are in the release 1.1 copy of the model.
+
+.. table:: Findings on the release 1.1 plan
+
+   ====== ========================================================== ======== ============================================================ ==========================
+   no.    failing case                                               severity fix or reason                                                covered by
+   ====== ========================================================== ======== ============================================================ ==========================
+   DR-19  A bound on every ready hold breaks normal flow control.    high     In resynchronization the plate keeps its start-of-frame      ``test=markers``,
+          On a 1080p raster with the plate a line ahead, both                 line and the video is discarded up to its next               ``test=stalls``, model
+          buffers are complete for about 12,000 of each line's                start-of-frame. Flow-control waits stay unbounded, and only  ``test_resync.py``
+          14,815 cycles, so ending that hold drops a plate line.              the video's wait at a line start for its plate line is
+                                                                              bounded (4 W refused edges). Two missing video lines with
+                                                                              the line-ahead source pair at video frame 3, and the
+                                                                              1080p-like raster never meets the bound.
+   DR-20  The bound and the two-frame promise contradicted the       high     Resets behave as in release 1.0. The wait count and the      ``test=video_reset``,
+          reset rules: a long video reset, or one released while              two-frame count start when the restore ends.                 ``test=fabric_reset``,
+          the fabric is still in reset, must keep the readys low.                                                                          ``test=reset_min``
+   DR-21  Release 1.0 and 1.1 RTL side by side in rtl/ give two      high     rtl/, the model and the testbench stay at release 1.0.       ``make signoff``
+          definitions of a module, or rebuild both 1.0 databases              Release 1.1 is patches in eco/ that make applies to a copy
+          from a changed synthesis hash.                                      under build/, with its own design description.
+   DR-22  "No start cell moves" with an except list of removed       medium   Start cells may be resized in place. The except list is      ``frozen`` of
+          cells only fails the placement keep, and new cells with             generated from both databases for removed and moved cells,   ``keyer-resync``
+          synthesized names read as moved start cells.                        each with its reason, and new cells take a prefix.
+   DR-23  STATUS has no bit for a stream that waited too long, and   medium   An expired wait for a plate line is a plate error. It sets   ``test=stalls``
+          a new bit would add a crossing.                                     PLATE_ERROR, flushes and resynchronizes, so STATUS and the
+                                                                              crossings are unchanged.
+   ====== ========================================================== ======== ============================================================ ==========================
+
+The incremental route of the release 1.1 cells can recreate the V1 corner
+marker of the kit-update ECO, so its cut keep-out applies to every pin of every
+new or resized cell, found by query.

@@ -297,6 +297,248 @@ that holds that start-of-line back until the video has begun the short line
 stalls both streams until a reset, because the video waits for the line to
 complete.
 
+Resynchronization in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 can stop both streams for good. After a stray video start-of-frame
+or a video frame with missing lines it holds ``in_ready`` at 0 until the plate
+has accepted a line past a start-of-frame that it discarded, while a
+frame-buffer engine that stays a line ahead of the video waits for the video
+to begin another line. A short plate line whose next start-of-line that engine
+holds back stops them the same way. Release 1.1 holds the plate during
+resynchronization and lets the video move, so that no stream ever waits for a
+transfer that the other stream can give only after the waiting stream has
+moved, and it bounds the video's wait for a plate line.
+
+The rules below replace, in release 1.1, the video's line index and the
+plate's condition on it, the hold of ``in_ready`` after a discarded plate
+start-of-frame, the plate falling behind, and the closing paragraph on a short
+plate line, all in Markers and resynchronization. Everything else in that
+section holds unchanged: the marker errors and their status bits, the flush of
+both buffers, the discarded transfers (no output and no macro access), the
+processing of transfers accepted before an error and of the other stream's
+transfer at the same edge, and the flow control of normal operation.
+
+Plate
+^^^^^
+
+In resynchronization ``plate_ready`` is 1 and the plate discards its transfers
+until one carries start-of-frame and start-of-line. That transfer always ends
+the plate's resynchronization, whatever the video is doing. It starts a line
+in buffer 0 with its start-of-frame flag and captures the offered settings, as
+every processed plate start-of-frame does. The plate then runs normally. It
+completes buffer 0, fills buffer 1 with its next line, and ``plate_ready``
+falls once both buffers are complete. The plate waits there until the video
+reaches a start-of-frame that pairs with buffer 0, however long that takes.
+The marker checks apply from the start-of-frame on, so a marker error in the
+held frame flushes both streams again.
+
+Video
+^^^^^
+
+In resynchronization the video is accepted and discarded with ``in_ready`` at
+1, except for one hold. While the plate has started buffer 0 and that line is
+not yet complete, ``in_ready`` is 0. The hold is set from the stage-0
+registers, so it takes effect from the second edge after the plate transfer
+that starts buffer 0. It ends like every wait for a plate line, so the video
+may be accepted in the cycle after the plate's last transfer of the line. The
+hold waits only for the rest of a line that the plate has already begun, which
+a plate source a line ahead delivers without any further video transfer.
+
+The video ends its resynchronization with its first transfer that carries
+start-of-frame and start-of-line and finds buffer 0 complete before the
+accepting edge. That transfer is processed as the first of a frame, against
+the plate frame held in the buffers, and both streams run normally from then
+on. Every other transfer of the video in resynchronization is discarded, and
+none of them sets an error bit, empties a buffer or sends the plate back to
+its search. In particular:
+
+- A start-of-frame with start-of-line accepted while the plate is still
+  looking for its start-of-frame is discarded. The plate keeps the
+  start-of-frame that it finds later, and the video pairs at a later
+  start-of-frame of its own.
+- A start-of-frame with start-of-line that finds buffer 0 started but not
+  complete is discarded. Because of the hold, this can only be a transfer
+  accepted at the edge after the plate transfer that starts buffer 0. The
+  plate keeps its line and the video pairs at its next start-of-frame.
+- A start-of-frame without start-of-line is discarded, as in release 1.0.
+
+The block does not number frames. After a disturbance a video frame can
+therefore be keyed against the plate frame that its source delivered for the
+frame before, but every video line is keyed against the plate line of the same
+index in one plate frame.
+
+Waiting for a plate line
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Normal flow control is unchanged and has no bound. ``plate_ready`` is 0 while
+both buffers are complete, for as long as the video takes to release one,
+which on a raster with long blanking is most of each line period.
+
+The video's wait for a plate line is bounded. A refused edge is a rising edge
+of vid_clk at which ``in_valid`` is 1 and ``in_ready`` is 0, outside a video
+reset and the restore that follows it. Outside reset and restore, and apart
+from the edge after a flush, ``in_ready`` is 0 only while the buffer that the
+video reads next is not complete, at a line start in normal operation or in
+the hold above. So a refused edge is an edge at which the video waits for its
+plate line. The wait count is kept edge by edge. The first row of the table
+that applies at edge ``k`` gives the count after that edge.
+
+.. table:: Wait count
+
+   ============================================================= ==============================
+   at edge ``k``                                                 count after edge ``k``
+   ============================================================= ==============================
+   video domain in reset, or waiting for its restore             0
+   ``in_ready`` is 1                                             0
+   flush (a marker error or an expired wait)                     0
+   ``in_valid`` is 1 (a refused edge)                            count after ``k - 1``, plus 1
+   ``in_valid`` is 0                                             count after ``k - 1``
+   ============================================================= ==============================
+
+The wait expires at a refused edge at which the count after the edge before is
+``B - 1`` or more, that is at the ``B``-th refused edge of a wait, whatever
+else happens at that edge. A count can pass ``B - 1`` only where a narrower
+width has lowered ``B`` during a wait, and that wait then ends at its next
+refused edge. The bound is
+
+``B = 4 W`` refused edges,
+
+where ``W`` is the plate's active width, from the set captured at its last
+processed start-of-frame, which is the width of the line that the video waits
+for. The bound is registered from that set, so a width captured at a plate
+start-of-frame accepted at edge ``e`` applies from edge ``e + 2``.
+
+The bound is derived from the longest wait that a plate source a line ahead
+(defined under Pairing again) can cause. Such a source begins a plate line at
+the latest in the cycle after the video has begun the line before it, and
+then offers a transfer in every cycle. In normal operation it gives the last
+transfer of line ``y`` at the edge at which the video, with no gap at all,
+could start line ``y``, so the video is refused at most once at a line start.
+The longest wait is the hold. The plate's start-of-frame line is accepted at
+edges ``e`` to ``e + W - 1``, the hold refuses the video from edge ``e + 2``,
+and the video may be accepted again at edge ``e + W``, so at most ``W - 2``
+edges are refused. With the cycle in which the source answers and the two
+edges of the ready pipeline, no wait that such a source causes exceeds ``W``
+refused edges. ``B = 4 W`` leaves a margin of ``3 W`` (at least 96 edges). A
+plate line delivered at a third of the transfer rate, or begun up to two line
+times late, does not meet the bound, while a short plate line or a stopped
+plate source is found within four line times of offered video transfers.
+Edges at which the video offers nothing are not counted, so the blanking of a
+raster never adds to a wait. At 1080p, with 960 transfers a line and a line
+period of 14,815 clocks, ``B`` is 3,840 and a plate a line ahead is never near
+it.
+
+An expired wait is a plate error. At the edge of expiry ``PLATE_ERROR`` is set,
+both buffers are emptied and both streams enter resynchronization, as for a
+plate marker error, with one difference. The expiry acts before the plate
+transfer of its edge, so that transfer is the first one that the plate judges
+in resynchronization. It starts buffer 0 if it carries start-of-frame and
+start-of-line, and is discarded otherwise. No video transfer is accepted at
+that edge, since ``in_ready`` is 0. The expiry is decided from the stage-0
+registers of its edge, so the readys at the next edge are still those computed
+before it. At that edge ``plate_ready`` is 1, and ``in_ready`` is 1 only if
+the plate transfer of the edge of expiry is the last of the line that the
+video waited for. A transfer accepted at that edge is judged in
+resynchronization, and from the edge after it the readys follow
+resynchronization. At the edge after a marker error the readys are likewise
+those computed before the error, as in release 1.0.
+
+``STATUS`` has no new bit. ``PLATE_ERROR`` records a plate marker error and an
+expired wait alike, and crosses to the fabric domain as before.
+
+Resets
+^^^^^^
+
+Resets behave as in release 1.0. Both readys are 0 from the first edge of a
+video reset until the restore that follows it has ended, and the restore waits
+while the fabric domain is in reset. A fabric reset alone does not affect the
+streams, the resynchronization or the wait count. A video reset empties both
+buffers and puts both streams into resynchronization under the rules of this
+section. The wait count is 0 through the reset and the restore. The end of the
+restore is the first edge at which ``in_ready`` and ``plate_ready`` are 1
+again. They rise together there, because both streams are in
+resynchronization and the plate is looking for its start-of-frame. The bound
+and the count of two frames below both start at that edge.
+
+Pairing again
+^^^^^^^^^^^^^
+
+Two plate sources are considered, each of which offers a transfer in every
+cycle from the cycle in which it may begin a line until that line is accepted.
+
+- A plate source a line ahead within the frame follows the video's frame and
+  line from the markers of the accepted video transfers. It may begin line
+  ``y`` of plate frame ``f`` in the cycle after the video has begun line
+  ``y - 1`` of frame ``f`` or any later line. The line before the first line
+  of plate frame ``f`` is the last line of plate frame ``f - 1``.
+- A plate source paced by the count of video lines begun may begin the
+  ``n``-th line of its stream (counted from 0) in the cycle after the video has
+  begun ``n`` lines, counted from every accepted video transfer with
+  start-of-line, discarded ones included.
+
+With either source, and with whole lines and frames in both streams after it,
+an event is followed by pairing within two frames. The video processes its
+first or second transfer with start-of-frame and start-of-line that is
+accepted from the edge after a marker error or an expired wait, or from the
+end of a restore, and every line from then on is keyed against its plate
+line. An event is a marker error, an expired wait, or the end of a restore. A
+short or long frame in either stream, and a stray marker, count from the
+marker error that they cause. A stray start-of-frame that carries
+start-of-line passes the marker checks of the plate, and the marker error that
+it causes comes when the video meets that line. A stray start-of-frame with
+start-of-line that ends a resynchronization pairs the streams at the wrong
+line, and the marker error at the video's next true start-of-frame is then the
+event. A plate source that stops is neither of the two sources while it is
+stopped, and its count of two frames starts when it offers again.
+
+The reason is as follows. Both sources let the plate begin one line for each
+line that the video begins, and the plate is ready until it keeps a
+start-of-frame, while the video is held only by the hold, which such a source
+ends within ``W`` refused edges. At the event the plate is at most one line
+ahead of the video, so the next plate start-of-frame that is not flushed may
+begin at the latest during the last line of the video before its second
+start-of-frame after the event. The plate can also be behind its pace by up to
+a line, but only after the video has shortened a line. Such a line ends in a
+marker error, and when that error is a start-of-frame of the video, the count
+starts after it. When the plate keeps its start-of-frame at least two
+edges before the video's next start-of-frame, the hold keeps that video
+start-of-frame back until buffer 0 is complete, and the streams pair there.
+Otherwise the plate holds its frame until the video's following start-of-frame.
+In the worst cases, an error in the last line of a video frame after the plate
+has taken its next start-of-frame, or a video frame whose last line is cut
+short, the streams pair at the second start-of-frame. For example, with
+frames of six lines and the source paced by the count of video lines begun, a
+video frame 1 with two missing lines ends in a marker error at the
+start-of-frame of video frame 2, the video's line 10. The plate's
+start-of-frame of its frame 2, its line 12, may begin when the video begins
+its line 11, and the plate keeps it. The video discards the rest of its frame
+2, and video frame 3, from the video's line 16, is keyed against plate frame 2.
+
+Unchanged in release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Ports, registers and their addresses, ``STATUS``, the crossings, the
+throughput of two pixels per clock, the latency of 22 clocks, the arithmetic,
+the settings and bank swap, and the AHB and reset behaviour are those of
+release 1.0. ``in_ready`` and ``plate_ready`` are still flops with no
+combinational gate on the outputs, and their next states take the other
+stream's valid as before. A discarded transfer gives no output and no macro
+access. The hold and the bound act only in resynchronization and in a wait for
+a plate line, so a plate a line ahead still hands each line over without a
+lost cycle.
+
+In the RTL a plate start-of-frame is never refused, so neither the video's
+line index nor the hold count of release 1.0 is needed, and a video
+start-of-frame that finds buffer 0 incomplete is discarded without sending
+the plate back. The wait count is a counter of 14 bits, cleared by a sampled
+``in_ready`` of 1, by a flush and by the restore, and advanced by a sampled
+``in_valid`` with ``in_ready`` at 0. Its compare value ``4 W - 1`` is the
+registered last index ``W - 1`` with two ones appended. In the plate input
+stage an expiry acts as an error before the transfer of its edge, in the video
+input stage as an error after it, and it reaches the status crossing together
+with the plate's marker errors.
+
 Flare banks
 -----------
 

@@ -1,0 +1,23 @@
+# release 1.1: the resynchronization patches of eco/ applied to a copy of the 1.0 sources
+
+RESYNC_SOURCES := $(KEYER_ROOT)/build/resync/src
+RESYNC_PATCHES := $(sort $(wildcard $(KEYER_ROOT)/eco/*.patch))
+
+.PHONY: resync-sources resync-model resync-bench
+
+# patch stops on any hunk that does not apply exactly
+resync-sources:
+	rm -rf $(RESYNC_SOURCES)
+	mkdir -p $(RESYNC_SOURCES)/tests
+	cp -r rtl model tb $(RESYNC_SOURCES)/
+	cp -r tests/cases $(RESYNC_SOURCES)/tests/
+	for p in $(RESYNC_PATCHES); do \
+	  echo "applying $$(basename $$p)"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RESYNC_SOURCES) < $$p || exit 1; \
+	done
+
+resync-model: resync-sources
+	cd $(RESYNC_SOURCES) && python3 -m pytest model -q -p no:cacheprovider
+
+resync-bench: resync-sources
+	BENCH_BUILD=$(KEYER_ROOT)/build/resync/bench $(RESYNC_SOURCES)/tb/run_bench.sh

@@ -132,15 +132,29 @@ early: place
 
 ci: test test-kit signoff-function place place-check test-place-check test-floorplan floorplan-check early
 
-# the whole sign-off: every check of the command in both modes, then the project's own checks
-# on the final layout, each run even when one before it fails
+# the whole sign-off: every check of the command in both configurations, then the project's
+# own checks and their fault cases on each final layout, each run even when one before it fails.
+# A configuration reads its database, the generated [frozen] table and the hand-off views that
+# its [[rebuilt]] entries compare, so each half builds all of them first.
+.PHONY: signoff-frozen signoff-update
+signoff: eco update handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-update || status=1; \
+	exit $$status
 
-signoff: eco update
+signoff-frozen: eco handoff-frozen
 	status=0; \
 	signoff run signoff/keyer.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keyer || status=1; \
+	$(MAKE) --no-print-directory own-checks-frozen || status=1; \
+	$(MAKE) --no-print-directory check-faults-frozen || status=1; \
+	exit $$status
+
+signoff-update: update handoff-update
+	status=0; \
 	signoff run signoff/keyer_update.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keyer_update || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory check-faults || status=1; \
+	$(MAKE) --no-print-directory own-checks-update || status=1; \
+	$(MAKE) --no-print-directory check-faults-update || status=1; \
 	exit $$status
 
 # the project's own checks on both final layouts; the updated kit's views and
@@ -183,9 +197,9 @@ own-checks-update:
 	  openroad -threads 2 -no_init -no_splash -exit checks/exception_census.tcl || status=1; \
 	exit $$status
 
-# each of the project's own checks fails on a bad input of its own (tests/faults), on
-# the frozen layout and on the ECO's; the clock fault's buffers have no wires, so the
-# ECO database's run takes the placement estimate with the updated wire RC
+# each of the project's own checks passes on its clean input and fails on a bad input of its own
+# (tests/faults), on the frozen layout and on the ECO's; the clock fault's seven changed nets are
+# estimated from the placement and every other net keeps the database's SPEF
 .PHONY: check-faults check-faults-frozen check-faults-update
 check-faults:
 	status=0; \
@@ -195,14 +209,17 @@ check-faults:
 
 check-faults-frozen:
 	status=0; \
-	tests/faults/checks.sh $(FINAL)/6_final.v $(RESULTS)/4_cts.odb $(RESULTS)/2_1_floorplan.odb $(KEYER_ROOT)/build/checks/faults || status=1; \
+	FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
+	  tests/faults/checks.sh $(FINAL)/6_final.v $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(RESULTS)/2_1_floorplan.odb \
+	  $(KEYER_ROOT)/build/checks/faults || status=1; \
 	tests/faults/exception_census.sh $(KEYER_ROOT)/build/census/faults || status=1; \
 	exit $$status
 
 check-faults-update:
-	CLOCK_TREE_ESTIMATE=1 CLOCK_TREE_SET_RC=$(KEYER_ROOT)/build/kit/setRC.tcl CLOCK_TREE_LIBERTY_DIR=$(KEYER_ROOT)/build/kit/lib \
-	  tests/faults/checks.sh $(UPDATE_FINAL)/6_final.v $(UPDATE_FINAL)/6_final.odb $(RESULTS)/2_1_floorplan.odb \
-	  $(KEYER_ROOT)/build/checks/faults_update
+	FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
+	CLOCK_TREE_SET_RC=$(KEYER_ROOT)/build/kit/setRC.tcl CLOCK_TREE_LIBERTY_DIR=$(KEYER_ROOT)/build/kit/lib \
+	  tests/faults/checks.sh $(UPDATE_FINAL)/6_final.v $(UPDATE_FINAL)/6_final.odb $(UPDATE_FINAL)/6_final.spef \
+	  $(RESULTS)/2_1_floorplan.odb $(KEYER_ROOT)/build/checks/faults_update
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

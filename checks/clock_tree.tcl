@@ -103,10 +103,6 @@ if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
       break
     }
   }
-  # a fault's buffers on a routed database have no wires, so its run may ask for the estimate
-  if {[info exists ::env(CLOCK_TREE_ESTIMATE)] && $::env(CLOCK_TREE_ESTIMATE) eq "1"} {
-    set routed 0
-  }
   if {$routed} {
     # the extraction reaches the timer only through a SPEF
     define_process_corner -ext_model_index 0 X

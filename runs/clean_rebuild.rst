@@ -52,3 +52,69 @@ the clean folder: ``make signoff``'s sign-off runs and own checks, and ``make
 handoff``. The rebuild took about two hours for the frozen database (besides
 the 40 minutes lost to the stopped route) and two and a half for the ECO up to
 its last stage.
+
+Clean checkout and ``make signoff`` (release 1.0.1)
+---------------------------------------------------
+
+A clean checkout of commit 76654d8 with an empty build folder ran ``make
+signoff`` as the README gave it, at the flow's 8 threads: 5 h 56 min, a peak
+of 30.4 GB, exit 2. Both databases came out with the recorded figures, and
+every own check passed on both, but ``rebuilt`` ended ERROR in both
+configurations::
+
+   there is no file build/handoff/frozen/keyer.lef
+
+The Makefile's ``signoff`` target depended on ``eco update`` and not on the
+hand-off views that the ``[[rebuilt]]`` entries compare, so both runs ended
+``SIGNOFF FAIL`` from a clean checkout.
+
+Fix. ``make signoff`` now depends on ``eco update handoff`` and runs two
+halves, ``signoff-frozen`` (``eco handoff-frozen``) and ``signoff-update``
+(``update handoff-update``). Each half builds what its configuration reads (the
+database, the generated ``[frozen]`` table, which the ECO's last stage writes,
+and the hand-off views), then runs the command, the own checks and their fault
+cases on that database. The halves can be run alone.
+
+The clock-tree fault case was also wrong. It took ``4_cts.odb`` under the
+placement estimate as its clean input, and that input already failed the
+check (394.5 ps at ``coefficients[38]_reg/CLK``, 125.2 ps of skew), so the bad
+input counted as caught only because its failing pin differed. The case now
+takes the final routed database with its own SPEF as the clean input, which
+must pass. The fault puts six BUFx2 in front of ``u_bank0``'s clock pin,
+removes the wires of the leaf net that fed it, and estimates that net and the
+six new ones from the placement (``estimate_parasitics -placement
+-spef_file``). ``tests/faults/spef_merge.py`` replaces those seven nets in the
+database's SPEF, converting units, and every other net keeps its extracted
+parasitics. ``tests/faults/checks.sh`` now counts a fault as caught only when
+its clean input passes.
+
+Run on this machine. The build folder was empty at the start, so every stage
+was rebuilt from the files of the commit that first carries this section,
+whose flow and RTL are those of 76654d8. The frozen database took 1 h 57 min. ``make signoff-frozen`` then ran on a build
+folder without ``build/handoff``, beside the ECO's rebuild:
+
+.. table:: ``make signoff-frozen`` from a build folder without hand-off views
+
+   ===================================== ===============================================
+   step                                  result
+   ===================================== ===============================================
+   ``handoff-frozen``                    LEF, SS/TT/FF Liberty, SPEF and GDS built
+   ``signoff run signoff/keyer.toml``    ``SIGNOFF PASS keyer: 31 passed``, ``rebuilt``
+                                         4 of 4; setup +17.2 ps, hold +8.9 ps, 71.68 mW,
+                                         IR 2.19%, 80,197 placed cells, 363,276 um
+   own checks                            scan shift, four-state, clock tree SS and FF,
+                                         SLVT share, utilization, exception census:
+                                         all PASS
+   clock-tree fault, clean input         PASS, ``u_bank0`` clock pin at 270.8 ps,
+                                         212.6 to 288.3 ps, skew 75.7 ps
+   clock-tree fault, bad input           ``clock_tree FAIL: insertion 413.5 ps over
+                                         350 ps at u_flare_banks.u_bank0.u_macro/clk,
+                                         skew 200.9 ps over 80 ps``
+   other fault cases                     scan shift, four-state, SLVT share,
+                                         utilization, exception census: clean inputs
+                                         pass, each bad input caught
+   ===================================== ===============================================
+
+The frozen figures are those of the release 1.0 record, and the clean run of
+the clock check on the SPEF gives the same figures as the own check, which
+extracts from the routing.

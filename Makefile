@@ -228,3 +228,4 @@ include flow/backend.mk
 include flow/update.mk
 include flow/handoff.mk
 include eco/resync.mk
+include flow/resync.mk

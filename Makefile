@@ -157,6 +157,37 @@ signoff-update: update handoff-update
 	$(MAKE) --no-print-directory check-faults-update || status=1; \
 	exit $$status
 
+# release 1.1: the resynchronization ECO on the kit-update database (flow/resync.mk)
+RESYNC_FINAL = $(FLOW_BUILD)/resync/results
+.PHONY: signoff-resync own-checks-resync check-faults-resync
+signoff-resync: resync handoff-resync
+	status=0; \
+	signoff run signoff/keyer_resync.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keyer_resync || status=1; \
+	$(MAKE) --no-print-directory own-checks-resync || status=1; \
+	$(MAKE) --no-print-directory check-faults-resync || status=1; \
+	exit $$status
+
+own-checks-resync:
+	status=0; \
+	python3 checks/scan_shift/run.py $(RESYNC_FINAL)/6_final.v --output build/checks/resync/scan_shift || status=1; \
+	python3 checks/four_state/run.py $(RESYNC_FINAL)/6_final.v --output build/checks/resync/four_state || status=1; \
+	for corner in slow fast; do \
+	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DATABASE=$(RESYNC_FINAL)/6_final.odb \
+	  CLOCK_TREE_SPEF=$(RESYNC_FINAL)/6_final.spef CLOCK_TREE_LIBERTY_DIR=$(KEYER_ROOT)/build/kit/lib \
+	  FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
+	  openroad -no_init -no_splash -exit checks/clock_tree.tcl || status=1; \
+	done; \
+	python3 checks/vt_share.py $(RESYNC_FINAL)/6_final.v || status=1; \
+	CENSUS_DATABASE=$(RESYNC_FINAL)/6_final.odb CENSUS_OUT=build/census/resync CENSUS_SIGNOFF=build/signoff/keyer_resync/report.json \
+	  openroad -threads 2 -no_init -no_splash -exit checks/exception_census.tcl || status=1; \
+	exit $$status
+
+check-faults-resync:
+	FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
+	CLOCK_TREE_SET_RC=$(KEYER_ROOT)/build/kit/setRC.tcl CLOCK_TREE_LIBERTY_DIR=$(KEYER_ROOT)/build/kit/lib \
+	  tests/faults/checks.sh $(RESYNC_FINAL)/6_final.v $(RESYNC_FINAL)/6_final.odb $(RESYNC_FINAL)/6_final.spef \
+	  $(RESULTS)/2_1_floorplan.odb $(KEYER_ROOT)/build/checks/faults_resync
+
 # the project's own checks on both final layouts; the updated kit's views and
 # parasitics for the ECO database
 UPDATE_FINAL = $(FLOW_BUILD)/update/results
@@ -226,6 +257,6 @@ clean-flow:
 
 include flow/backend.mk
 include flow/update.mk
-include flow/handoff.mk
 include eco/resync.mk
 include flow/resync.mk
+include flow/handoff.mk

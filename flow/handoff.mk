@@ -14,7 +14,7 @@ HANDOFF_UPDATE_RCX_RULES ?= $(HANDOFF_UPDATE_KIT)/rcx_patterns.rules
 HANDOFF_UPDATE_STAMP ?= $(call update_stamp,update_final)
 
 .PHONY: handoff handoff-frozen handoff-update handoff-views-frozen handoff-views-update pin-table test-handoff-pins \
-  test-handoff-liberty
+  test-handoff-liberty handoff-resync handoff-views-resync
 
 # both databases must give the chip the same pins
 handoff: handoff-frozen handoff-update
@@ -29,6 +29,13 @@ $(HANDOFF)/frozen/done: HANDOFF_SOURCE = frozen sign-off database and the stock 
 $(HANDOFF)/frozen/done: HANDOFF_LIBERTY_DIR = $(KIT_DIR)/lib/NLDM
 $(HANDOFF)/frozen/done: HANDOFF_RC_SCRIPT = $(KIT_DIR)/setRC.tcl
 $(HANDOFF)/frozen/done: HANDOFF_RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
+
+$(HANDOFF)/resync/done: HANDOFF_VIEWS = $(HANDOFF)/resync
+$(HANDOFF)/resync/done: HANDOFF_RESULTS = $(FLOW_BUILD)/resync/results
+$(HANDOFF)/resync/done: HANDOFF_SOURCE = release 1.1 resynchronization ECO database and the updated ASAP7 kit
+$(HANDOFF)/resync/done: HANDOFF_LIBERTY_DIR = $(HANDOFF_UPDATE_LIBERTY_DIR)
+$(HANDOFF)/resync/done: HANDOFF_RC_SCRIPT = $(HANDOFF_UPDATE_RC_SCRIPT)
+$(HANDOFF)/resync/done: HANDOFF_RCX_RULES = $(HANDOFF_UPDATE_RCX_RULES)
 
 $(HANDOFF)/update/done: HANDOFF_VIEWS = $(HANDOFF)/update
 $(HANDOFF)/update/done: HANDOFF_RESULTS = $(HANDOFF_UPDATE_RESULTS)
@@ -69,6 +76,13 @@ $(HANDOFF)/update/done: $(HANDOFF_UPDATE_STAMP) $(HANDOFF_UPDATE_RESULTS)/6_fina
   $(HANDOFF_UPDATE_RESULTS)/6_final.gds $(HANDOFF_INPUTS)
 	$(handoff_views)
 
+# the release 1.1 database must give the chip the pins of release 1.0
+handoff-resync: $(HANDOFF)/resync/done handoff-update
+	python3 checks/handoff_pins.py $(HANDOFF)/update $(HANDOFF)/resync
+
+$(HANDOFF)/resync/done: $(call resync_stamp,final) $(HANDOFF_INPUTS)
+	$(handoff_views)
+
 # the committed abstract and models, which sign-off compares with the ones just built
 handoff-views-frozen: handoff-frozen
 	mkdir -p views/frozen
@@ -77,6 +91,10 @@ handoff-views-frozen: handoff-frozen
 handoff-views-update: handoff-update
 	mkdir -p views/update
 	cp $(HANDOFF)/update/keyer.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/update/keyer_%.lib) views/update/
+
+handoff-views-resync: handoff-resync
+	mkdir -p views/resync
+	cp $(HANDOFF)/resync/keyer.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/resync/keyer_%.lib) views/resync/
 
 # the pin table of the integration notes, from the frozen database
 pin-table: eco
@@ -117,11 +135,14 @@ DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10
 DRC_MACRO_LEFS := $(KIT_DIR)/lef/fakeram7_2048x39.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 DRC_FROZEN_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_frozen_seed%)
 DRC_UPDATE_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_update_seed%)
-.PHONY: drc-coverage $(DRC_FROZEN_RUNS) $(DRC_UPDATE_RUNS)
+DRC_RESYNC_RUNS := $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_resync_seed%)
+.PHONY: drc-coverage drc-coverage-resync $(DRC_FROZEN_RUNS) $(DRC_UPDATE_RUNS) $(DRC_RESYNC_RUNS)
 $(DRC_FROZEN_RUNS): $(SIGNOFF_OUT)/drc_frozen_seed%:
 	signoff run signoff/keyer.toml --only drc --seed $* -j 3 --out $@ > $@.log 2>&1
 $(DRC_UPDATE_RUNS): $(SIGNOFF_OUT)/drc_update_seed%:
 	signoff run signoff/keyer_update.toml --only drc --seed $* -j 3 --out $@ > $@.log 2>&1
+$(DRC_RESYNC_RUNS): $(SIGNOFF_OUT)/drc_resync_seed%:
+	signoff run signoff/keyer_resync.toml --only drc --seed $* -j 3 --out $@ > $@.log 2>&1
 # the window lister stops on a draw whose window layouts and markers disagree
 .PHONY: test-drc-windows
 test-drc-windows:
@@ -139,3 +160,8 @@ port-table: eco
 	PORT_DATABASE=$(FINAL)/6_final.odb PORT_DOCUMENT=doc/integration.rst KEYER_ROOT=$(KEYER_ROOT) \
 	  FLARE_LIBERTY=$(FLOW_BUILD)/views/fakeram7_64x256.lib \
 	  openroad -threads 2 -no_init -no_splash -exit flow/port_registers.tcl
+
+# the same ten draws on the release 1.1 database
+drc-coverage-resync: $(DRC_RESYNC_RUNS)
+	$(PYTHON) checks/drc_windows.py $(SIGNOFF_OUT)/keyer_resync $(DRC_SEEDS:%=$(SIGNOFF_OUT)/drc_resync_seed%) --total 513 \
+	  --def $(FLOW_BUILD)/resync/results/6_final.def --lef $(DRC_MACRO_LEFS)

@@ -118,3 +118,41 @@ folder without ``build/handoff``, beside the ECO's rebuild:
 The frozen figures are those of the release 1.0 record, and the clean run of
 the clock check on the SPEF gives the same figures as the own check, which
 extracts from the routing.
+
+The kit-update ECO was then rebuilt in the same folder. Its replacement round
+was stopped once by the kernel's out-of-memory killer (28.0 GB of detailed
+route beside the frozen sign-off run) and started again from that stage; the
+first timing round met DRT-1231 on
+``g_lane[1].u_lane.u_recon.g_channel[0].difference13_q[21]_reg/SI`` and ran
+again with that pin by itself, as in the recorded build. The generated
+``[frozen]`` table came out byte-identical to the committed one. ``make
+signoff-update`` then ran on a folder without ``build/handoff/update``:
+
+.. table:: ``make signoff-update`` from a build folder without its hand-off views
+
+   ============================================ ===============================================
+   step                                         result
+   ============================================ ===============================================
+   ``handoff-update``                           LEF, SS/TT/FF Liberty, SPEF and GDS built
+   ``signoff run signoff/keyer_update.toml``    ``SIGNOFF PASS keyer-update: 32 passed``,
+                                                ``rebuilt`` 5 of 5; setup +10.2 ps, hold
+                                                +15.5 ps, 72.69 mW, IR 2.06%, 82,829 placed
+                                                cells, 366,567 um, 760,054 vias; 2,632 cells
+                                                added, 6,427 resized, 35 moved, 18,853 nets
+                                                rerouted
+   own checks                                   clock tree SS 224.7 to 284.2 ps, skew 59.4 ps;
+                                                FF 140.1 to 180.8 ps, skew 40.7 ps; scan
+                                                shift, four-state, SLVT share, exception
+                                                census: all PASS
+   clock-tree fault, clean input                PASS, ``u_bank0`` clock pin at 274.4 ps
+   clock-tree fault, bad input                  ``clock_tree FAIL: insertion 417.3 ps over
+                                                350 ps at u_flare_banks.u_bank0.u_macro/clk,
+                                                skew 192.5 ps over 80 ps``
+   other fault cases                            clean inputs pass, each bad input caught
+   ============================================ ===============================================
+
+Every figure equals the release 1.0 record of the kit-update database. Taken
+together, the two halves are what ``make signoff`` runs, started on a build
+folder that held both databases and no hand-off views. They were run as two
+commands, because the frozen half could start while the ECO was still being
+rebuilt. ``make signoff`` itself, as one command, was not run from this state.

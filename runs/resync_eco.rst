@@ -96,3 +96,44 @@ the first one's status handshake is still returning (unreachable, because a
 second video error needs pairing first, at least ``W + 2`` edges later), the
 4095-line limit of the flare banks' line counter and the two test-mode reset
 branches.
+
+Functional ECO
+--------------
+
+``make resync`` was started on the rebuilt kit-update database of release
+1.0.1 (byte-identical ``[frozen]`` table, same sign-off figures as release
+1.0). Its comparison of the synthesized patched RTL with the start netlist
+found:
+
+.. code-block:: text
+
+   registers: 7039 synthesized, 7039 in the database, 6983 paired by name, 17 by function, 24 renamed
+   clock gates: 67 synthesized, 67 in the database (clones joined), 67 mapped
+   endpoints compared: 7962; equal by structure 5209, proved equal 2685, different 68
+   new endpoints: 15; database endpoints without a synthesized one: 15; registers clocked anew: 0
+   patch: 394 cells to add; 21 nets of the copied cones proved equal to database nets and taken from there
+
+The patch stage then added 394 cells (15 registers), removed 430 (15
+registers) and rewired 101 endpoint pins, and stitched the 15 new registers
+into the vid_clk chains, each after the nearest register of its domain. Its
+incremental detailed route had not ended when this record was written, so
+the repair rounds, the cut keep-outs, the final database, its hand-off views,
+the ``keyer-resync`` sign-off, the own checks and the DRC draws on it have not
+run. Release 1.1 is not declared.
+
+The resynchronization repair rounds read the parasitics before the SDC, as
+sign-off does, because the SDC picks each port's reference register nearest
+the mean clock arrival when it is read. The kit-update rounds read the SDC
+first, on a tree without wire delay, which is why the flow read +8.8 ps of
+hold at ``g_lane[0].u_lane.in_pixel[28]_reg/D`` where sign-off read +15.5 ps.
+A dry run of the same readings on the frozen database gave +30.1 ps in the
+kit-update order and +26.8 ps in the sign-off order, with the fast corner
+alone, against +26.845 ps from ``signoff run signoff/keyer.toml --only
+slack``. ``make resync-port-hold`` records both readings on the start and
+final databases. It has not run on the kit-update database.
+
+The V1 keep-outs of the resynchronization route are found by query, for
+every pin of every new or resized cell. The same query on the frozen
+database finds 761 clock-gate pins with in-cell V1 cuts and 6 clock nets
+with a routed cut inside a keep-out, so applying it to the release 1.0
+databases would change them. The kit-update ECO keeps its one named pin.

@@ -38,6 +38,8 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    kit-update sign-off  e33fd2a        sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
    release, ECO         e33fd2a        sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
    release, frozen      e33fd2a        sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
+   clean build, frozen  release 1.0.1  sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
+   clean build, ECO     release 1.0.1  sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,

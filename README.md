@@ -26,6 +26,25 @@ constraints, committed views and sign-off configurations are those of commit
 e33fd2a, on whose tree, with the recorded rows of `runs/signoff.csv`, the
 release runs were made; it adds records and documents only.
 
+**Release 1.0.1.** `make signoff` now builds everything that its sign-off
+configurations read before it runs them: both databases, the generated
+`[frozen]` table and the hand-off views that their `[[rebuilt]]` entries
+compare. From a clean checkout of release 1.0 it had ended `SIGNOFF FAIL` in
+both configurations, because `build/handoff` was missing. The clock-tree fault
+case of the own checks now starts from a clean input that passes (the final
+database with its SPEF). RTL, flow, constraints and both databases are those
+of release 1.0, and so are its figures. Both configurations pass from a build
+folder that held no hand-off views (*Clean rebuild*, "Clean checkout and make
+signoff"). Release 1.0.1 is the commit that first carries this paragraph.
+
+**Release 1.1 (in progress).** Resynchronization no longer stops the streams
+for good (*Illampu-KEY specification*, "Resynchronization in release 1.1";
+DR-19 to DR-23). The RTL, model and testbench changes are patches in eco/
+that make applies to a copy under build/resync, and rtl/ stays at release
+1.0. The function checks of `signoff/keyer_resync.toml` pass (*Resynchronization
+ECO*). The functional ECO of the kit-update database (`make resync`) and its
+sign-off are not done yet, so release 1.1 is not declared.
+
 RTL freeze: the RTL is frozen at commit 4e15205. rtl/ has not changed since;
 the kit-update ECO is a script on the frozen database and changes no RTL.
 
@@ -71,9 +90,10 @@ the cut keep-out stage that fixed the one DRC marker that a further draw
 found), the full `signoff` run of both databases in both modes and their
 release runs, the project's own checks on both final layouts, the hand-off
 views of both databases (`make handoff`, with a check that both give the chip
-the same pins) and the integration notes. `make signoff` rebuilds every result
-and runs them all; a clean clone reproduced the frozen database and the ECO
-up to its last stage exactly (*Clean rebuild*).
+the same pins) and the integration notes. Since release 1.0.1, `make signoff`
+rebuilds every result, the hand-off views included, and runs them all; a
+clean clone reproduced the frozen database and the ECO up to its last stage
+exactly (*Clean rebuild*).
 
 Open or limited, each written down in the run records:
 
@@ -87,10 +107,12 @@ Open or limited, each written down in the run records:
 - Timing through the SRAM macros uses their typical-only views.
 - The flow's own timing reads +8.8 ps of hold at one input-port endpoint of the
   ECO database, where sign-off reads +15.5 ps over the design.
-- Known weaknesses of the design are listed in *Illampu-KEY design review*
-  (DR-14 and DR-15: after a frame with missing lines, resynchronization can
-  restart a frame apart when the plate source is not paced to the video) and
-  stay as the model's two strict expected failures.
+- In the release 1.0 and 1.0.1 databases, resynchronization can stop both
+  streams for good after a stray video start-of-frame, a video frame with
+  missing lines or a short plate line, with a plate source a line ahead of the
+  video (*Illampu-KEY design review*, DR-14 and DR-15). These stay as the 1.0
+  model's two strict expected failures. The 1.1 sources fix it. The 1.1
+  database is not built and signed off yet.
 - The cell count is 25% over the plan's estimate of 51,000 (30% after the ECO);
   the specification's limits plan 102,000 cells and set no goal on the clock
   tree, which the project's own clock-tree check covers (*Illampu-KEY design
@@ -122,11 +144,14 @@ floorplan check of the placed database and `signoff run --early` on it.
     make signoff
 
 builds the rest (clock tree, route, final report, timing ECO, GDS, then the
-kit-update ECO; four to five hours on 8 threads), runs both `signoff run
-signoff/keyer.toml` and `signoff run signoff/keyer_update.toml`, the project's
-own checks on both final layouts (scan shift, four-state, clock tree at both
-corners, SLVT share, exception census, utilization) and `make check-faults`,
-which shows each own check failing on a bad input of its own. `make handoff`
+kit-update ECO; four to five hours on 8 threads) and the hand-off views of both
+databases, then runs `signoff run signoff/keyer.toml` and `signoff run
+signoff/keyer_update.toml`, the project's own checks on both final layouts
+(scan shift, four-state, clock tree at both corners, SLVT share, exception
+census, utilization) and the fault cases, which show each own check passing on
+its clean input and failing on a bad input of its own. `make signoff-frozen`
+and `make signoff-update` run one database each. `make resync` builds the
+release 1.1 database and `make signoff-resync` signs it off. `make handoff`
 writes the views of both databases into `build/handoff/`, and `make -j 4
 drc-coverage` runs the ten further DRC draws of each database and lists the
 windows they covered.
@@ -144,5 +169,6 @@ windows they covered.
 | checks/ | the project's own checks beside `signoff` |
 | signoff/ | sign-off configurations of both databases, the specification's limits |
 | views/ | committed abstract and timing models of both databases |
+| eco/ | release 1.1 patches of the RTL, model and testbench, applied to a copy under build/resync, and their design description |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table and records of the runs that decided something |

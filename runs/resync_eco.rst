@@ -77,7 +77,7 @@ edge 10396 and in_ready is still 0 at edge 10398), ``test=markers`` (the
 streams drain after a plate marker error at vid edge 22725 without pairing
 again), ``test=video_reset`` and ``test=reset_min``.
 
-.. table:: Function checks of ``keyer-resync`` (``signoff run signoff/keyer_resync.toml --only lock,design,bench,coverage,mutants``, tree of commit acabecc)
+.. table:: Function checks of ``keyer-resync`` (``signoff run signoff/keyer_resync.toml --only lock,design,bench,coverage,mutants``, tree of commit f9ea4ab)
 
    ========== ===================================== ===========================
    check      figure                                specification

@@ -132,15 +132,17 @@ early: place
 
 ci: test test-kit signoff-function place place-check test-place-check test-floorplan floorplan-check early
 
-# the whole sign-off: every check of the command in both configurations, then the project's
-# own checks and their fault cases on each final layout, each run even when one before it fails.
-# A configuration reads its database, the generated [frozen] table and the hand-off views that
-# its [[rebuilt]] entries compare, so each half builds all of them first.
+# the whole sign-off: every check of the command in the three configurations (release 1.0
+# frozen, its kit-update ECO, and release 1.1), then the project's own checks and their fault
+# cases on each final layout, each run even when one before it fails. A configuration reads
+# its database, the generated [frozen] table and the hand-off views that its [[rebuilt]]
+# entries compare, so each part builds all of them first.
 .PHONY: signoff-frozen signoff-update
-signoff: eco update handoff
+signoff: eco update resync handoff handoff-resync
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-update || status=1; \
+	$(MAKE) --no-print-directory signoff-resync || status=1; \
 	exit $$status
 
 signoff-frozen: eco handoff-frozen

@@ -199,3 +199,44 @@ Requests that meet
    fabric reset and the streams                              no effect
    marker error in either stream                             both buffers emptied and both streams resynchronized
    ========================================================= ===========================================================
+
+Release 1.1
+-----------
+
+Release 1.1 changes the resynchronization rules only (*Illampu-KEY
+specification*, Markers and resynchronization, subsection Resynchronization in
+release 1.1). The ports, their widths and clocks, the registers and their
+fields, the STATUS bits, the clock-domain crossings, the throughput and the
+latency of 22 edges are those of release 1.0. What changes at the streams:
+
+- In resynchronization ``in_ready`` is 1 and the video's transfers are
+  accepted and discarded up to the start-of-frame that pairs with the plate.
+  The one exception is a hold: while the plate has begun buffer 0 and that
+  line is not complete, ``in_ready`` is 0. Release 1.0 held ``in_ready`` at 0
+  until the plate had accepted a line past a start-of-frame that it discarded.
+- The plate keeps the first start-of-frame line that it finds. ``plate_ready``
+  is 1 until the plate has completed both buffers from that line on, and 0
+  from then until the video pairs with it.
+- Outside resynchronization, ``in_ready`` is 1 only while the plate line for
+  the video's current line is complete in the buffer, and ``plate_ready`` is 0
+  only while both buffers are complete, as in release 1.0. Neither wait has a
+  bound except the one below.
+- The video's wait for its plate line is bounded at ``4 W`` refused edges, an
+  edge at which ``in_valid`` is 1 and ``in_ready`` is 0, where ``W`` is the
+  plate's active width. Edges at which the video offers nothing do not count.
+  An expired wait sets ``PLATE_ERROR`` and resynchronizes both streams.
+
+.. table:: Outcomes added in release 1.1
+
+   ========================================================= ===========================================================
+   requests                                                  outcome
+   ========================================================= ===========================================================
+   the video refused at ``4 W`` edges in one wait            ``PLATE_ERROR`` set, both buffers emptied and both streams
+                                                             resynchronized; the plate transfer of that edge is the
+                                                             first one judged in resynchronization
+   video start-of-frame while the plate still looks for its  discarded; the video pairs at a later start-of-frame of
+   start-of-frame                                            its own
+   plate start-of-frame with start-of-line in                always ends the plate's resynchronization
+   resynchronization
+   a plate source that stops                                 the video waits; after ``4 W`` refused edges, as above
+   ========================================================= ===========================================================

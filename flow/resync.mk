@@ -182,3 +182,9 @@ resync-port-hold: $(call resync_stamp,final)
 	    RUN_LOG_NAME_STEM=port_hold_$${database}_fast RESYNC_INPUT=$$database.odb RESYNC_READING=signoff CORNERS=fast || exit 1; \
 	done
 	grep -h "^resync port hold" $(RESYNC_BUILD)/logs/port_hold_*.log | tee $(RESYNC_BUILD)/reports/port_hold.txt
+
+# the generated [frozen] table of signoff/keyer_resync.toml, kept in the repository and
+# compared with the built one by its [[rebuilt]] entry
+.PHONY: resync-frozen-table
+resync-frozen-table: $(call resync_stamp,final)
+	cp $(RESYNC_BUILD)/reports/keyer_resync_frozen.toml signoff/keyer_resync_frozen.toml

@@ -115,11 +115,75 @@ found:
 
 The patch stage then added 394 cells (15 registers), removed 430 (15
 registers) and rewired 101 endpoint pins, and stitched the 15 new registers
-into the vid_clk chains, each after the nearest register of its domain. Its
-incremental detailed route had not ended when this record was written, so
-the repair rounds, the cut keep-outs, the final database, its hand-off views,
-the ``keyer-resync`` sign-off, the own checks and the DRC draws on it have not
-run. Release 1.1 is not declared.
+into the vid_clk chains, each after the nearest register of its domain.
+
+Patch route
+-----------
+
+The first patch run did not converge. Its incremental detailed route (574
+nets without wires) went from 766 markers after the first iteration to 45
+after the third and 9 after the seventh, and then stayed at 9 through the
+sixteenth, when it was stopped. A diagnostic copy of the stage, the same
+script with the detailed route ended after eight iterations (a scratch run,
+not kept in the repository), wrote the nine markers:
+
+.. code-block:: text
+
+   Metal Spacing  M2  VSS / fab_clk_root                (182.08, 178.21)  beside clock_root_fab_clk
+   Metal Spacing  M1  VDD / clknet_0_vid_clk_root       (109.42, 83.98)   beside clkbuf_1_0_0_vid_clk_root
+   Metal Spacing  M2  VSS / clknet_1_0_0_vid_clk_root   (110.00, 84.20)
+   Metal Spacing  M2  VDD / clknet_0_vid_clk_root       (109.43, 83.98)
+   Short          M2  scan_en / _000499_                (120.92, 83.74)   at a new register
+   Short          M2  scan_en / net24891                (113.77, 84.19)   at a new register
+   Short          M2  net17872 / resync__063148_        (125.08, 112.43)  a new cell abutting a start cell
+   Short          M2  _007899_ / resync__008232_        (125.06, 112.36)  the same seam
+   Short          M2  _020595_ / resync__063092_        (119.52, 78.41)   inside a new MAJIxp5
+
+Three causes were found:
+
+- The patch had wired the SE pins of the 15 new registers to the ``scan_en``
+  port net itself. In the start database that net has one load, a BUFx8 that
+  drives the flow's scan-enable tree (274 nets of about 30 loads). The router
+  therefore ran ``scan_en`` from its pin on the die's south edge to the new
+  registers, and two shorts of ``scan_en`` lie at new registers. The patch now gives
+  each new register or clock gate the SE net of the nearest start cell on the
+  scan-enable tree, so the port net keeps its wires and only those local nets
+  are routed again.
+- The four spacing markers are vias at clock root buffers whose taper the
+  router dropped. The tree's root nets (six, ``CTS_NDR_0`` and ``CTS_NDR_1``,
+  double spacing) have their pin vias tapered to the default rule; the DEF
+  written from the diagnostic database has the same wires as the start
+  database for ``fab_clk_root``, ``clknet_0_vid_clk_root`` and
+  ``clknet_1_0_0_vid_clk_root``, but four pin-via pairs without ``TAPER`` (32
+  tapered shapes in the start DEF, 24 after the route), exactly at the four
+  markers. The router then holds those vias to double spacing from the rail,
+  which no iteration can give. The resynchronization routes now take the
+  non-default rule off those six nets for the route and put it back after it
+  (``resync_route_without_ndr``), so whatever the router writes back of them
+  keeps the default rule, which the tapered vias had anyway. New wires beside
+  the root nets are then held to the default spacing, not to the double one.
+- The three other shorts lie at new cells: two where a new cell abutted a
+  start cell and both reached pins at the shared edge, one inside a new
+  MAJIxp5 crossed by a start net. An overlap and M1 spacing check of every new
+  cell against its row neighbours, a scratch script on the diagnostic run's
+  database before routing, found no placement fault. Each new cell now keeps
+  one free site on either side while it is legalized, and the padding is
+  taken off before the fill.
+
+The second patch run had the scan-enable fix and the padding. Its route went
+from 683 markers to 42, 29 and 7 after the fourth iteration, stayed at 7
+(spacing 1 on M1 and 3 on M2, the pattern of the four tapered vias of the first run, and 3 shorts on M2) through
+the tenth, and then grew to 53, 85, 152 and 147 by the forty-fourth, when it
+was stopped; the marker report is written only at the end, so the three
+shorts were not located. The route of every resynchronization stage now runs
+in passes (``resync_route_changes``): the first pass ends after ten
+iterations, and each further pass routes the nets that the markers name
+again from global routing on, the third with the router's full iterations.
+
+The route stage now also stops when its detailed route leaves any marker
+(``resync_route_clean`` in ``flow/resync/common.tcl``), which it showed on the
+diagnostic run's report (9 markers) and passed on the kit-update ECO's last
+route report (none).
 
 The resynchronization repair rounds read the parasitics before the SDC, as
 sign-off does, because the SDC picks each port's reference register nearest

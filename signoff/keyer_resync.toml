@@ -1,7 +1,11 @@
 # release 1.1: the resynchronization fix, carried into the kit-update ECO database by a functional ECO
-include = ["signoff/keyer.limits.toml"]
+# the [frozen] table is generated from the kit-update and the resynchronization ECO
+# databases (flow/resync/frozen_except.py)
+include = ["signoff/keyer.limits.toml", "signoff/keyer_resync_frozen.toml"]
 name = "keyer-resync"
 design = "eco/design.json"
+# about 83,000 instances, as the kit-update ECO: every tool of the run gets four times its time-out
+patience = 4
 
 [files]
 # the patched RTL of build/resync/src, synthesized on the updated kit
@@ -124,6 +128,20 @@ reason = "the held settings, coefficient row and read address stay on fab_clk fr
 scheme = "qualified"
 from = ["fab_read_data[*]_reg"]
 reason = "the coefficient word is held on vid_clk while the read acknowledge is high, and the fabric side takes it only behind its acknowledge synchronizer"
+
+# the generated [frozen] table must be the one that the resynchronization ECO database gives
+[[rebuilt]]
+committed = "signoff/keyer_resync_frozen.toml"
+built = "build/flow/resync/reports/keyer_resync_frozen.toml"
+
+# the hand-off views that chip integration takes from the release 1.1 database (make handoff-resync)
+[[rebuilt]]
+committed = "views/resync/keyer.lef"
+built = "build/handoff/resync/keyer.lef"
+
+[[rebuilt]]
+committed = "views/resync/keyer_*.lib"
+built = "build/handoff/resync/keyer_*.lib"
 
 [power]
 workload = "test=workload"

@@ -105,6 +105,129 @@ proc resync_check_database {} {
   }
 }
 
+# The clock tree's root nets carry a non-default rule of double spacing, and the
+# vias at their driver and load pins are tapered to the default rule. The detailed
+# router drops the taper of a via that it writes back, and then counts the via's
+# default spacing to the supply rail as a marker that no iteration removes: in the
+# first patch route, four of the nine markers were such vias at the root buffers
+# of both clocks. So the rule is taken off those nets for the route and put back
+# after it; what the router writes back of them then keeps the default rule, which
+# the tapered vias had anyway, and new wires beside them keep the default spacing.
+proc resync_route_without_ndr {body} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend held [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "resync: non-default rule taken off [llength $held] nets for the route: [lmap entry $held {[lindex $entry 0] getName}]"
+  set failed [catch {uplevel 1 $body} message options]
+  foreach entry $held {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+  puts "resync: non-default rule put back on [llength $held] nets"
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+# Nets named by the router's markers, power and ground left out
+proc resync_marker_nets {report} {
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $stream
+  return [dict keys $nets]
+}
+
+# The routing of the kit-update rounds (route_changes of flow/update/edit.tcl), with
+# the non-default rule held off as above, in passes. A marker that the router keeps
+# through its tenth iteration stays to the end: in the second patch route, 7 markers
+# stood from the third iteration to the tenth and then grew to 147 by the
+# forty-fourth. So the first pass ends after ten iterations, and each later pass
+# routes anew the nets that the markers name, from global routing on, up to three
+# passes in all.
+proc resync_route_changes {} {
+  set block [ord::get_db_block]
+  set stem [file rootname $::env(RESYNC_OUTPUT)]
+  set dirty_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set dirty [expr {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]}]
+    if {!$dirty} {
+      foreach pin [$net getITerms] {
+        if {[dict exists $::changed [[$pin getInst] getName]]} {
+          set dirty 1
+          break
+        }
+      }
+    }
+    if {$dirty} {
+      lappend dirty_nets $net
+    }
+  }
+  puts "resync: [llength $dirty_nets] nets to route again"
+  resync_route_without_ndr {
+    foreach net $dirty_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+    repair_antennas -iterations 5 -ratio_margin 30
+    set report $::env(REPORTS_DIR)/${stem}_route_drc.rpt
+    detailed_route -output_drc $report -or_seed 1 -verbose 1 -droute_end_iter 10
+    for {set pass 2} {$pass <= 3} {incr pass} {
+      set names [resync_marker_nets $report]
+      if {![llength $names]} break
+      file copy -force $report $::env(REPORTS_DIR)/${stem}_route_drc_pass[expr {$pass - 1}].rpt
+      puts "resync: routing pass $pass for the [llength $names] nets of the markers: $names"
+      global_route -start_incremental
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      if {$pass < 3} {
+        detailed_route -output_drc $report -or_seed 1 -verbose 1 -droute_end_iter 10
+      } else {
+        detailed_route -output_drc $report -or_seed 1 -verbose 1
+      }
+    }
+    check_antennas
+  }
+  resync_route_clean $::env(REPORTS_DIR)/${stem}_route_drc.rpt
+}
+
+# The router's markers of the stage, from the report that its detailed_route wrote:
+# a stage that leaves any stops, since sign-off's routing and DRC checks would fail.
+proc resync_route_clean {report} {
+  if {![file exists $report]} {
+    error "resync: the router wrote no marker report $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {$markers} {
+    error "resync: detailed routing left $markers markers, listed in $report"
+  }
+  puts "resync: detailed routing left no marker ($report)"
+}
+
 # The database and its DEF are written here, and parasitics are extracted only in a
 # later session: extraction rewrites the wires of the database that holds them.
 proc resync_finish {stem} {

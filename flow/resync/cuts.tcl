@@ -127,10 +127,13 @@ if {[dict size $nets]} {
     odb::dbWire_destroy [[$block findNet $name] getWire]
   }
   puts "cuts: [dict size $nets] nets to route again: [dict keys $nets]"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/[file rootname $::env(RESYNC_OUTPUT)]_congestion.rpt
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $::env(RESYNC_OUTPUT)]_route_drc.rpt -or_seed 1 -verbose 1
-  check_antennas
+  resync_route_without_ndr {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/[file rootname $::env(RESYNC_OUTPUT)]_congestion.rpt
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $::env(RESYNC_OUTPUT)]_route_drc.rpt -or_seed 1 -verbose 1
+    check_antennas
+  }
+  resync_route_clean $::env(REPORTS_DIR)/[file rootname $::env(RESYNC_OUTPUT)]_route_drc.rpt
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }

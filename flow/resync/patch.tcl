@@ -96,6 +96,7 @@ set new_flops {}
 set clock_requests {}
 set scan_requests {}
 set rename_requests {}
+set scan_enable_requests {}
 
 # names as the database keeps them, with escaped brackets
 proc db_name {name} {
@@ -201,7 +202,7 @@ foreach line $plan {
     flop {
       lassign $line kind name master unit
       set inst [new_instance $name $master $unit]
-      [$inst findITerm SE] connect $scan_enable
+      lappend scan_enable_requests $inst
       if {$kind eq "flop"} {
         lappend new_flops $inst
       }
@@ -541,6 +542,57 @@ foreach request $clock_requests {
   puts "resync: $name clocked by [$net getName]"
 }
 
+# Scan enable: the flow buffered scan_en into nets of about 30 loads each. A new
+# register or clock gate takes the net of the nearest start cell with SE on that
+# tree, so that only that local net is routed again; wired to the port net itself,
+# a first run routed scan_en from the die's edge to the patch and left shorts on M2
+# and spacing markers at two clock root buffers beside that route.
+set scan_enable_nets [dict create [$scan_enable getName] 1]
+set queue [list $scan_enable]
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  foreach iterm [[lindex $queue $index] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $scan_enable_nets [[$output getNet] getName]]} {
+        dict set scan_enable_nets [[$output getNet] getName] 1
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set scan_enable_loads {}
+foreach net_name [dict keys $scan_enable_nets] {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && ![dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend scan_enable_loads [$iterm getInst]
+    }
+  }
+}
+if {![llength $scan_enable_loads]} {
+  error "resync: no start cell has SE on the scan_en tree"
+}
+foreach inst $scan_enable_requests {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other $scan_enable_loads {
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set net [[$best findITerm SE] getNet]
+  [$inst findITerm SE] connect $net
+  puts "resync: [$inst getName] takes scan enable from [$net getName], beside [$best getName]"
+}
+
 # A new register joins the chain of the nearest start register of its clock: it takes
 # that register's output as scan input and drives the scan loads that it drove.
 proc scan_loads {net live} {
@@ -681,7 +733,16 @@ foreach inst $new_cells {
 }
 close $report
 
+# Each new cell keeps one free site on either side while it is legalized: in a first
+# run, the router left shorts on M2 where a new cell abutted a start cell and both
+# reached pins at the shared edge. The padding is taken off before the fill.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 legalize_changes {}
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 
 # An untouched pin beside a new cell can lose its access point in the router
 # (DRT-1231). flow/resync.mk then runs the stage again with those pins, and their
@@ -694,7 +755,7 @@ if {[env_var_exists_and_non_empty RESYNC_ACCESS_PINS]} {
     puts "resync: [$inst getName] routed anew for the access point of $pin"
   }
 }
-route_changes
+resync_route_changes
 
 # Registers that the RTL renamed take their new names in place, once routed, so that
 # their nets count as unchanged

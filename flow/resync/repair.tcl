@@ -45,7 +45,7 @@ if {[env_var_exists_and_non_empty RESYNC_ACCESS_PINS]} {
   }
 }
 if {[dict size $::changed]} {
-  route_changes
+  resync_route_changes
 } else {
   puts "resync: the round changed no cell, so every wire stays"
 }

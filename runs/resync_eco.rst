@@ -175,10 +175,29 @@ from 683 markers to 42, 29 and 7 after the fourth iteration, stayed at 7
 (spacing 1 on M1 and 3 on M2, the pattern of the four tapered vias of the first run, and 3 shorts on M2) through
 the tenth, and then grew to 53, 85, 152 and 147 by the forty-fourth, when it
 was stopped; the marker report is written only at the end, so the three
-shorts were not located. The route of every resynchronization stage now runs
-in passes (``resync_route_changes``): the first pass ends after ten
-iterations, and each further pass routes the nets that the markers name
-again from global routing on, the third with the router's full iterations.
+shorts were not located. The route of every resynchronization stage was then
+made to run in passes (``resync_route_changes``): the first pass ends after
+ten iterations, and each further pass routes again, from global routing on,
+the nets that the markers name, the third pass with the router's full
+iterations.
+
+The third patch run had both fixes and the passes. The clock roots' rule was
+held off six nets, and no spacing marker came back: its first pass went from
+648 markers to 4 and 3 and ended its tenth iteration with three shorts on M2,
+each between a new net and another one, at the very boxes of the first run's
+three shorts (``(120.92, 83.74)`` ``_000499_`` / ``net24240``, ``(119.52,
+78.41)`` ``_020595_`` / ``resync__063092_``, ``(113.67, 84.19)``
+``net24243`` / ``net24891``; ``net24240`` and ``net24243`` are the local
+scan-enable nets that replaced ``scan_en`` there). The second pass routed
+those six nets again from global routing on and ended with the same three
+shorts at the same boxes, so the run was stopped in its third pass. In the
+first run's DEF, ``_000499_`` makes an M2 jog between two M3 wires at
+``y = 83.745``, which is where the new register's SE pin is reached on M2: the
+boxes follow the places of the new cells, not the nets. The later passes
+now move the new cells within a micron of a marker to other free sites (a
+placement blockage over the old place, two free sites either side, every
+other cell locked) and route all their nets again with the nets of the
+markers.
 
 The route stage now also stops when its detailed route leaves any marker
 (``resync_route_clean`` in ``flow/resync/common.tcl``), which it showed on the

@@ -150,13 +150,80 @@ proc resync_marker_nets {report} {
   return [dict keys $nets]
 }
 
+# Marker boxes of a router report, in database units
+proc resync_marker_boxes {report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
+    }
+  }
+  close $stream
+  return $boxes
+}
+
+# New or resized cells within a micron of a marker move to other free sites: each is
+# kept off its old place by a placement blockage and legalized with two free sites
+# on either side while every other cell is locked. Returns the moved cells.
+proc resync_move_marker_cells {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach $dbu
+  set moving {}
+  foreach inst [resync_changed_cells] {
+    set box [$inst getBBox]
+    foreach marker [resync_marker_boxes $report] {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach} {
+        lappend moving $inst
+        break
+      }
+    }
+  }
+  if {![llength $moving]} {
+    return {}
+  }
+  set blockages {}
+  set names {}
+  foreach inst $moving {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend names [$inst getName]
+    dpl::set_padding_inst $inst 2 2
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement -verbose
+  puts "resync: [llength $moving] cells at markers moved: [lmap inst $moving {list [$inst getName] [$inst getLocation]}]"
+  return $moving
+}
+
 # The routing of the kit-update rounds (route_changes of flow/update/edit.tcl), with
 # the non-default rule held off as above, in passes. A marker that the router keeps
 # through its tenth iteration stays to the end: in the second patch route, 7 markers
 # stood from the third iteration to the tenth and then grew to 147 by the
-# forty-fourth. So the first pass ends after ten iterations, and each later pass
-# routes anew the nets that the markers name, from global routing on, up to three
-# passes in all.
+# forty-fourth. So the first pass ends after ten iterations. In the third patch
+# route, three shorts on M2 at new cells stood at the same places after the nets of
+# the markers had been routed anew from global routing on. So each later pass moves
+# the new cells at the markers to other free sites and routes anew every net of
+# those cells and the nets that the markers name, up to three passes in all.
 proc resync_route_changes {} {
   set block [ord::get_db_block]
   set stem [file rootname $::env(RESYNC_OUTPUT)]
@@ -194,12 +261,21 @@ proc resync_route_changes {} {
       file copy -force $report $::env(REPORTS_DIR)/${stem}_route_drc_pass[expr {$pass - 1}].rpt
       puts "resync: routing pass $pass for the [llength $names] nets of the markers: $names"
       global_route -start_incremental
+      foreach inst [resync_move_marker_cells $report] {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $names} {
+            lappend names [$net getName]
+          }
+        }
+      }
       foreach name $names {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
+      puts "resync: [llength $names] nets routed anew in pass $pass"
       global_route -end_incremental
       if {$pass < 3} {
         detailed_route -output_drc $report -or_seed 1 -verbose 1 -droute_end_iter 10

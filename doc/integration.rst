@@ -718,3 +718,40 @@ ports are 4 to 8 ps longer than the frozen views' (``in_ready`` above). The
 timing models and the abstract have the same pins as the frozen ones, which
 ``make handoff`` checks.
 
+
+What release 1.1 changes
+------------------------
+
+Release 1.1 changes the resynchronization of the streams (*Illampu-KEY
+interface*, Release 1.1). It keeps the ports, their names, widths,
+directions and clocks, the registers, the STATUS bits, the crossings, the
+throughput and the latency of 22 clocks of release 1.0, and it is built as a
+functional ECO of the kit-update ECO database, so the outline, the macros and
+the pins stay where they are; sign-off's ``frozen`` check holds them against
+that database, and ``make handoff-resync`` compares the 1.1 abstract and
+timing models with the kit-update ones pin by pin, as ``make handoff`` does
+for the two 1.0 databases. ``make handoff-resync`` writes its views to
+``build/handoff/resync/`` and ``make handoff-views-resync`` keeps them in
+``views/resync/``. The 1.1 database is not built yet (run record
+*Resynchronization ECO*), so neither has run and no 1.1 view is committed.
+
+What the chip sees differently:
+
+- ``in_ready`` is no longer held at 0 through a resynchronization. The video
+  is accepted and discarded until the plate has kept a start-of-frame line,
+  with one hold of up to a plate line while the plate fills buffer 0. A
+  frame-buffer engine a line ahead of the video is never left waiting for a
+  video line.
+- ``plate_ready`` stays 0 once the plate holds a complete start-of-frame line
+  and the next one, until the video reaches a start-of-frame. An engine that
+  waits for ``plate_ready`` during that time waits up to a video frame.
+- A plate source that stops, or delivers a line at about a quarter of the
+  transfer rate or less while the video offers a transfer in every cycle,
+  ends the video's wait at ``4 W`` refused video edges with ``PLATE_ERROR``
+  and a resynchronization; at a third of the rate it does not (*Illampu-KEY
+  specification*, Waiting for a plate line). Software that treats
+  ``PLATE_ERROR`` as a marker error need not change.
+- The scan chains of ``vid_clk`` change in length: the patch removes 15
+  registers and adds 15, each new one stitched after the nearest register of
+  its clock. Chain lengths and polarities of the 1.1 netlist will come from
+  ``checks/scan_shift/run.py`` on it, which has not run.

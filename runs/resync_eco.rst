@@ -194,10 +194,31 @@ shorts at the same boxes, so the run was stopped in its third pass. In the
 first run's DEF, ``_000499_`` makes an M2 jog between two M3 wires at
 ``y = 83.745``, which is where the new register's SE pin is reached on M2: the
 boxes follow the places of the new cells, not the nets. The later passes
-now move the new cells within a micron of a marker to other free sites (a
-placement blockage over the old place, two free sites either side, every
-other cell locked) and route all their nets again with the nets of the
-markers.
+were then made to move the new cells within a micron of a marker to other
+free sites (a placement blockage over the old place, two free sites either
+side, every other cell locked) and route all their nets again with the nets
+of the markers.
+
+The fourth patch run (``make resync`` on commit 923f9fb) gave, by iteration:
+
+.. code-block:: text
+
+   pass 1 (574 nets):                       648 47 26 4 4 3 3 3 3   three shorts, the same three boxes
+   pass 2 (49 new cells moved, 119 nets):   225 26 26 8 8 7 7 7 7   the same three shorts, one more short
+                                                                    and three end-of-line markers beside them
+   pass 3 (40 new cells moved, 102 nets):   the router's full iterations; see below
+
+The moves took ``u_plate_buffer.wait_count_q[13]_reg`` from the row at
+``y = 83.70`` to the one at ``y = 83.16``, yet the short of ``_000499_`` and
+``net24240`` stayed at ``(120.92, 83.74)``. In the start database that box
+lies over a start cell (``_125378_``, XOR2xp5, none of whose nets is in the
+marker), and the other two boxes lie over filler cells, where the patch put new
+cells. The markers therefore follow neither the new cells nor the pairs of
+nets routed again: both nets of each short were routed anew from global
+routing in passes 2 and 3 and met at the same box. Not yet examined: the
+global-route guides of those nets, which global routing gives them again the
+same way, and the pin access of the start registers on ``net24240`` and
+``net24243``, the two local scan-enable nets that the new registers joined.
 
 The route stage now also stops when its detailed route leaves any marker
 (``resync_route_clean`` in ``flow/resync/common.tcl``), which it showed on the
@@ -220,3 +241,25 @@ every pin of every new or resized cell. The same query on the frozen
 database finds 761 clock-gate pins with in-cell V1 cuts and 6 clock nets
 with a routed cut inside a keep-out, so applying it to the release 1.0
 databases would change them. The kit-update ECO keeps its one named pin.
+
+Release 1.0 databases under the 1.1 tree (DR-21)
+------------------------------------------------
+
+Every stage of the frozen flow and of the kit-update ECO is keyed by a hash of
+the content of its inputs, and none of those inputs is changed by release 1.1.
+The hashes that make computes on the tree of commit 923f9fb equal those of
+release 1.0.1 (commit 2443ab8, read from a worktree of that commit):
+
+.. code-block:: text
+
+   synth         ab88f11ee3a212ca93b7a146d0e3807a6d57a2342f1f47ddd3d183d4d2cf4d05
+   eco           8c03d28811f960f5b28f866bbe598f712fed96a3134cbbd7ff350e5cbc35c8fa
+   update_final  73e6819897b2ab4dbf981e5bf41e219a98a0e51b43ede75652204efb52833137
+
+The build folder's stamps carry the same hashes, so ``make signoff`` on the
+1.1 tree runs no stage of either 1.0 database again, and the two databases
+that it signs off are the release 1.0.1 rebuilds. The resynchronization ECO
+reads the kit-update database through a copy (``start.odb``) and writes only
+under ``build/flow/resync``. ``signoff run --release`` passed on both 1.0
+databases from the 1.1 tree (``runs/signoff_release_1_1.txt``): ``SIGNOFF
+PASS keyer``, 31 passed, and ``SIGNOFF PASS keyer-update``, 32 passed.

@@ -42,8 +42,14 @@ for good (*Illampu-KEY specification*, "Resynchronization in release 1.1";
 DR-19 to DR-23). The RTL, model and testbench changes are patches in eco/
 that make applies to a copy under build/resync, and rtl/ stays at release
 1.0. The function checks of `signoff/keyer_resync.toml` pass (*Resynchronization
-ECO*). The functional ECO of the kit-update database (`make resync`) and its
-sign-off are not done yet, so release 1.1 is not declared.
+ECO*). `signoff run --release` passes again on both release 1.0 databases
+on the 1.1 tree (`runs/signoff_release_1_1.txt`), and the 1.1 tree leaves
+their stage hashes unchanged, so `make signoff` rebuilds neither. The
+functional ECO of the kit-update database (`make resync`) has not finished:
+its patch route left markers in four runs; the causes found and the fixes
+made are in *Resynchronization ECO*, "Patch route", and three shorts remain.
+The 1.1 database, its views and its sign-off are not done, so release 1.1 is
+not declared.
 
 RTL freeze: the RTL is frozen at commit 4e15205. rtl/ has not changed since;
 the kit-update ECO is a script on the frozen database and changes no RTL.
@@ -112,7 +118,13 @@ Open or limited, each written down in the run records:
   missing lines or a short plate line, with a plate source a line ahead of the
   video (*Illampu-KEY design review*, DR-14 and DR-15). These stay as the 1.0
   model's two strict expected failures. The 1.1 sources fix it. The 1.1
-  database is not built and signed off yet.
+  database is not built and signed off yet: the patch stage of `make resync`
+  ends with three M2 shorts at fixed places that neither routing the nets
+  again nor moving the nearby new cells removed (*Resynchronization ECO*,
+  "Patch route"), and the stage stops on them.
+- The release 1.1 routes take the clock root nets' double-spacing rule off
+  for each route and put it back after it, so wires that the router writes
+  beside or onto those nets there keep only the default spacing.
 - The cell count is 25% over the plan's estimate of 51,000 (30% after the ECO);
   the specification's limits plan 102,000 cells and set no goal on the clock
   tree, which the project's own clock-tree check covers (*Illampu-KEY design

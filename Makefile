@@ -136,10 +136,12 @@ ci: test test-kit signoff-function place place-check test-place-check test-floor
 # frozen, its kit-update ECO, and release 1.1), then the project's own checks and their fault
 # cases on each final layout, each run even when one before it fails. A configuration reads
 # its database, the generated [frozen] table and the hand-off views that its [[rebuilt]]
-# entries compare, so each part builds all of them first.
+# entries compare, so each part builds all of them first, and a part whose database
+# cannot be built fails alone. make handoff compares the pins of the two 1.0 databases.
 .PHONY: signoff-frozen signoff-update
-signoff: eco update resync handoff handoff-resync
+signoff:
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-update || status=1; \
 	$(MAKE) --no-print-directory signoff-resync || status=1; \

@@ -161,9 +161,14 @@ databases, then runs `signoff run signoff/keyer.toml` and `signoff run
 signoff/keyer_update.toml`, the project's own checks on both final layouts
 (scan shift, four-state, clock tree at both corners, SLVT share, exception
 census, utilization) and the fault cases, which show each own check passing on
-its clean input and failing on a bad input of its own. `make signoff-frozen`
-and `make signoff-update` run one database each. `make resync` builds the
-release 1.1 database and `make signoff-resync` signs it off. `make handoff`
+its clean input and failing on a bad input of its own. A third part, `make
+signoff-resync`, builds the release 1.1 database (`make resync`), its views,
+and runs `signoff run signoff/keyer_resync.toml` with the own checks on it;
+it fails today, because the patch stage of `make resync` stops on three
+routing markers and `signoff/keyer_resync_frozen.toml`, which that stage
+generates, is not committed yet. Each part runs and fails on its own, so the
+two 1.0 parts still run. `make signoff-frozen` and `make signoff-update` run
+one 1.0 database each. `make handoff`
 writes the views of both databases into `build/handoff/`, and `make -j 4
 drc-coverage` runs the ten further DRC draws of each database and lists the
 windows they covered.

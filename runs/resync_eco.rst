@@ -206,9 +206,18 @@ The fourth patch run (``make resync`` on commit 923f9fb) gave, by iteration:
    pass 1 (574 nets):                       648 47 26 4 4 3 3 3 3   three shorts, the same three boxes
    pass 2 (49 new cells moved, 119 nets):   225 26 26 8 8 7 7 7 7   the same three shorts, one more short
                                                                     and three end-of-line markers beside them
-   pass 3 (40 new cells moved, 102 nets):   the router's full iterations; see below
+   pass 3 (40 new cells moved, 102 nets):   219 28 18 11 11 11 11   the router stopped at its tenth iteration
+                                                                    with 11 markers, and the stage stopped
 
-The moves took ``u_plate_buffer.wait_count_q[13]_reg`` from the row at
+The last report (``build/flow/resync/reports/8_1_patch_route_drc.rpt``) holds
+five shorts and six end-of-line keep-out markers on M2: the three shorts of
+every run at their boxes, ``_000508_`` / ``net24240`` at ``(121.17, 83.11)``,
+``_063721_`` / ``net24243`` beside it, and ``u_plate_buffer.macro_address_q[2][9]``
+against the pin of the moved new register ``u_plate_input.position_q[3]_reg``
+at ``(115.05, 80.64)``. ``resync_route_clean`` stopped the stage on them, so no
+``8_1_patch`` database was written.
+
+Moving cells thus only added markers. The moves took ``u_plate_buffer.wait_count_q[13]_reg`` from the row at
 ``y = 83.70`` to the one at ``y = 83.16``, yet the short of ``_000499_`` and
 ``net24240`` stayed at ``(120.92, 83.74)``. In the start database that box
 lies over a start cell (``_125378_``, XOR2xp5, none of whose nets is in the

@@ -40,12 +40,25 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    release, frozen      e33fd2a        sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
    clean build, frozen  release 1.0.1  sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
    clean build, ECO     release 1.0.1  sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
+   release, frozen      b3ddc43        sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
+   release, ECO         b3ddc43        sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
+   resync patch 1       f9ea4ab        patch route    -         -        -         -        9 markers, stopped -
+   resync patch 2       f955c16+       patch route    -         -        -         -        7 markers, stopped -
+   resync patch 3       b3ddc43        patch route    -         -        -         -        3 shorts, stopped  -
+   resync patch 4       923f9fb        patch route    -         -        -         -        11 markers, stage  -
+                                                                                            stopped itself
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
 *Clock tree and global route*, *Mutant baseline on the RTL as Yosys reads it*,
 *First full pass: route, final layout and sign-off*, *Exception census*,
-*Kit-update ECO*, *DRC coverage*, *Clean rebuild*. ``runs/signoff.csv`` is written by ``signoff run --record``
+*Kit-update ECO*, *DRC coverage*, *Clean rebuild*, *Resynchronization ECO*
+(the four ``resync patch`` rows: the patch stage's detailed route, whose
+markers are the figure; the second ran on commit f955c16 with the scan-enable
+and padding fixes of commit b3ddc43 not yet committed, and the first three
+were stopped by hand). The two ``b3ddc43`` release rows are ``signoff run
+--release`` on the rebuilt 1.0 databases from a tree whose sign-off inputs
+equal that commit's (``runs/signoff_release_1_1.txt``). ``runs/signoff.csv`` is written by ``signoff run --record``
 (rows ``keyer`` and ``keyer-update``); ``runs/signoff_first_pass.txt``,
 ``runs/signoff_frozen_recheck.txt`` and ``runs/signoff_kit_update.txt`` are
 the console output of those runs, and ``runs/signoff_release.txt`` that

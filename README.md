@@ -47,7 +47,8 @@ on the 1.1 tree (`runs/signoff_release_1_1.txt`), and the 1.1 tree leaves
 their stage hashes unchanged, so `make signoff` rebuilds neither. The
 functional ECO of the kit-update database (`make resync`) has not finished:
 its patch route left markers in four runs; the causes found and the fixes
-made are in *Resynchronization ECO*, "Patch route", and three shorts remain.
+made are in *Resynchronization ECO*, "Patch route", and three M2 shorts at
+fixed places remain.
 The 1.1 database, its views and its sign-off are not done, so release 1.1 is
 not declared.
 
@@ -120,8 +121,9 @@ Open or limited, each written down in the run records:
   model's two strict expected failures. The 1.1 sources fix it. The 1.1
   database is not built and signed off yet: the patch stage of `make resync`
   ends with three M2 shorts at fixed places that neither routing the nets
-  again nor moving the nearby new cells removed (*Resynchronization ECO*,
-  "Patch route"), and the stage stops on them.
+  again nor moving the nearby new cells removed; its last run (commit
+  923f9fb) stopped itself on 11 markers (*Resynchronization ECO*, "Patch
+  route").
 - The release 1.1 routes take the clock root nets' double-spacing rule off
   for each route and put it back after it, so wires that the router writes
   beside or onto those nets there keep only the default spacing.

@@ -87,6 +87,11 @@ again), ``test=video_reset`` and ``test=reset_min``.
    mutants    28 of 30, 19 of 20 in control logic   26 of 30, 14 of 20
    ========== ===================================== ===========================
 
+``signoff run signoff/keyer_resync.toml --only gatesim`` (its own ``--out``)
+passed all 12 runs on the synthesized patched netlist (``files.synth``) in
+228 s and failed the final netlist's item, since the 1.1 database does not
+exist yet.
+
 The three survivors are those of release 1.0, in modules that the patch does
 not touch (``runs/mutant_baseline.rst``). A second draw (``--seed 2``), run
 while the bench was written, gave 29 of 30 and 15 of 20 after two more tests.

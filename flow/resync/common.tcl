@@ -101,7 +101,14 @@ proc resync_check_database {} {
     error "resync: [llength $left] banned instances, among them [lrange $left 0 4]"
   }
   if {![design_is_routed]} {
-    error "resync: nets are left unrouted"
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+      }
+    }
+    error "resync: [llength $unrouted] nets are left unrouted, among them [lrange $unrouted 0 9]"
   }
 }
 
@@ -134,96 +141,111 @@ proc resync_route_without_ndr {body} {
   }
 }
 
-# Nets named by the router's markers, power and ground left out
-proc resync_marker_nets {report} {
-  set nets {}
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources] " "] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-        dict set nets $name 1
-      }
-    }
-  }
-  close $stream
-  return [dict keys $nets]
-}
-
-# Marker boxes of a router report, in database units
-proc resync_marker_boxes {report} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set boxes {}
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
-    }
-  }
-  close $stream
-  return $boxes
-}
-
-# New or resized cells within a micron of a marker move to other free sites: each is
-# kept off its old place by a placement blockage and legalized with two free sites
-# on either side while every other cell is locked. Returns the moved cells.
-proc resync_move_marker_cells {report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach $dbu
-  set moving {}
-  foreach inst [resync_changed_cells] {
-    set box [$inst getBBox]
-    foreach marker [resync_marker_boxes $report] {
-      lassign $marker x0 y0 x1 y1
-      if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach} {
-        lappend moving $inst
-        break
-      }
-    }
-  }
-  if {![llength $moving]} {
+# routed shapes of a net as {layers x0 y0 x1 y1}; a via lists its bottom and top layers
+proc resync_wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
     return {}
   }
-  set blockages {}
-  set names {}
-  foreach inst $moving {
-    set box [$inst getBBox]
-    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    lappend names [$inst getName]
-    dpl::set_padding_inst $inst 2 2
+  if {![info exists ::resync_path_itr]} {
+    set ::resync_path_itr [odb::dbWirePathItr]
+    set ::resync_path [odb::dbWirePath]
+    set ::resync_path_shape [odb::dbWirePathShape]
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  set shapes {}
+  $::resync_path_itr begin $wire
+  while {[$::resync_path_itr getNextPath $::resync_path]} {
+    while {[$::resync_path_itr getNextShape $::resync_path_shape]} {
+      set shape [$::resync_path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  return $shapes
+}
+
+# Signal nets without a non-default rule that have a routed shape on one of layers
+# inside one of boxes ({x0 y0 x1 y1} in database units)
+proc resync_nets_over {boxes layers} {
+  if {![llength $boxes]} {
+    return {}
   }
-  foreach inst $moving {
-    dpl::set_padding_inst $inst 0 0
+  set grid 5000
+  set bins {}
+  lassign [lindex $boxes 0] ux0 uy0 ux1 uy1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set ux0 [expr {min($ux0, $x0)}]; set uy0 [expr {min($uy0, $y0)}]
+    set ux1 [expr {max($ux1, $x1)}]; set uy1 [expr {max($uy1, $y1)}]
+    for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+      for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+        dict lappend bins $gx,$gy $box
+      }
+    }
   }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach shape [resync_wire_shapes $net] {
+      lassign $shape shape_layers x0 y0 x1 y1
+      if {$x1 < $ux0 || $x0 > $ux1 || $y1 < $uy0 || $y0 > $uy1} continue
+      set on 0
+      foreach layer $shape_layers {
+        if {$layer in $layers} { set on 1 }
+      }
+      if {!$on} continue
+      set cx [expr {($x0 + $x1) / 2 / $grid}]
+      set cy [expr {($y0 + $y1) / 2 / $grid}]
+      # a shape is short beside its bins: look at the bins around its centre
+      foreach gx [list [expr {$cx - 1}] $cx [expr {$cx + 1}]] {
+        foreach gy [list [expr {$cy - 1}] $cy [expr {$cy + 1}]] {
+          if {![dict exists $bins $gx,$gy]} continue
+          foreach box [dict get $bins $gx,$gy] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} break
+        }
+        if {$hit} break
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend found $net
+    }
   }
-  check_placement -verbose
-  puts "resync: [llength $moving] cells at markers moved: [lmap inst $moving {list [$inst getName] [$inst getLocation]}]"
-  return $moving
+  return $found
 }
 
 # The routing of the kit-update rounds (route_changes of flow/update/edit.tcl), with
-# the non-default rule held off as above, in passes. A marker that the router keeps
-# through its tenth iteration stays to the end: in the second patch route, 7 markers
-# stood from the third iteration to the tenth and then grew to 147 by the
-# forty-fourth. So the first pass ends after ten iterations. In the third patch
-# route, three shorts on M2 at new cells stood at the same places after the nets of
-# the markers had been routed anew from global routing on. So each later pass moves
-# the new cells at the markers to other free sites and routes anew every net of
-# those cells and the nets that the markers name, up to three passes in all.
+# the non-default rule held off as above. Besides the nets whose pins changed or
+# moved, every net with a routed shape on M1, V1 or M2 over a new, resized or moved
+# cell loses its wires. The start database routed those nets over fillers or over
+# cells that the patch removed, and the updated kit's cells have pins on M2 (the SE
+# pin of SDFHx1 is an M2 bar across the cell) and small M1 pins with few access
+# points. In each of the first four patch routes, three shorts on M2 stood at the
+# same places through every iteration; in the first route's database each lies
+# between the wire of a start net that the route was not given and a pin of a new
+# cell: the SE bars of two new registers and the A pin of a new MAJIxp5.
+# Later passes that moved the new cells at the markers are gone: in the fourth
+# route, cells moved onto other start wires raised the markers from 3 to 11, and the
+# second detailed_route of that session still reported the first short after the
+# register whose SE bar it touched had moved away, which is not explained here.
+# The second route grew from 7 markers at its tenth iteration to 147 at its
+# forty-fourth, so the route ends after the twentieth. A route that leaves markers
+# writes its database as <stage>_unclean.odb for diagnosis, and the stage stops.
 proc resync_route_changes {} {
   set block [ord::get_db_block]
   set stem [file rootname $::env(RESYNC_OUTPUT)]
@@ -241,51 +263,108 @@ proc resync_route_changes {} {
       }
     }
     if {$dirty} {
-      lappend dirty_nets $net
+      dict set dirty_nets $name $net
     }
   }
-  puts "resync: [llength $dirty_nets] nets to route again"
+  puts "resync: [dict size $dirty_nets] nets to route again for their pins"
+  # footprints of the changed cells, with the M2 spacing on either side
+  set halo 36
+  set boxes {}
+  foreach name [dict keys $::changed] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+  }
+  set over 0
+  foreach net [resync_nets_over $boxes {M1 V1 M2}] {
+    if {![dict exists $dirty_nets [$net getName]]} {
+      dict set dirty_nets [$net getName] $net
+      incr over
+    }
+  }
+  puts "resync: $over more nets to route again, with wires on M1, V1 or M2 over [llength $boxes] changed cells"
+  # each net's extent before its wires come off: box and highest routing level
+  set extent {}
+  dict for {name net} $dirty_nets {
+    set box {}
+    set top 0
+    foreach shape [resync_wire_shapes $net] {
+      lassign $shape layers x0 y0 x1 y1
+      if {![llength $box]} {
+        set box [list $x0 $y0 $x1 $y1]
+      } else {
+        lassign $box bx0 by0 bx1 by1
+        set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+      }
+      foreach layer $layers {
+        set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+        set top [expr {max($top, $level)}]
+      }
+    }
+    dict set extent $name [list $box $top]
+  }
   resync_route_without_ndr {
-    foreach net $dirty_nets {
+    dict for {name net} $dirty_nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
-    repair_antennas -iterations 5 -ratio_margin 30
-    set report $::env(REPORTS_DIR)/${stem}_route_drc.rpt
-    detailed_route -output_drc $report -or_seed 1 -verbose 1 -droute_end_iter 10
-    for {set pass 2} {$pass <= 3} {incr pass} {
-      set names [resync_marker_nets $report]
-      if {![llength $names]} break
-      file copy -force $report $::env(REPORTS_DIR)/${stem}_route_drc_pass[expr {$pass - 1}].rpt
-      puts "resync: routing pass $pass for the [llength $names] nets of the markers: $names"
-      global_route -start_incremental
-      foreach inst [resync_move_marker_cells $report] {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $names} {
-            lappend names [$net getName]
-          }
+    # Incremental global routing gives guides only to nets whose connections changed,
+    # and the detailed router routes only nets with guides: the fifth patch run, the
+    # first that took the wires off nets over changed cells, ended its detailed route
+    # without markers and then stopped on nets left without wires, and in the sixth,
+    # 93 such nets still had no guide after one pin of each had been taken off and put
+    # back. Each net without guides gets one on every layer from M1 to M4, or to the
+    # highest layer of its old wires, over the box of those wires and its pins with a
+    # micron on every side; the route stops before the detailed router if a net that
+    # lost its wires still has no guide.
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set margin [$block getDbUnitsPerMicron]
+    set guided 0
+    dict for {name net} $dirty_nets {
+      if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      lassign [dict get $extent $name] box top
+      foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set pin [$term getBBox]
+        if {![llength $box]} {
+          set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        } else {
+          lassign $box bx0 by0 bx1 by1
+          set box [list [expr {min($bx0, [$pin xMin])}] [expr {min($by0, [$pin yMin])}] [expr {max($bx1, [$pin xMax])}] [expr {max($by1, [$pin yMax])}]]
         }
       }
-      foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+      lassign $box x0 y0 x1 y1
+      set rect [odb::Rect]
+      $rect init [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
+        [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]
+      for {set level 1} {$level <= max(4, $top)} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        odb::dbGuide_create $net $layer $layer $rect 0
       }
-      puts "resync: [llength $names] nets routed anew in pass $pass"
-      global_route -end_incremental
-      if {$pass < 3} {
-        detailed_route -output_drc $report -or_seed 1 -verbose 1 -droute_end_iter 10
-      } else {
-        detailed_route -output_drc $report -or_seed 1 -verbose 1
+      incr guided
+    }
+    puts "resync: $guided nets to route again got guides from their old wires and pins"
+    set unguided {}
+    dict for {name net} $dirty_nets {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        lappend unguided $name
       }
     }
+    if {[llength $unguided]} {
+      error "resync: global routing left [llength $unguided] nets to route again without guides, among them [lrange $unguided 0 9]"
+    }
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_route_drc.rpt -or_seed 1 -verbose 1 -droute_end_iter 20
     check_antennas
   }
-  resync_route_clean $::env(REPORTS_DIR)/${stem}_route_drc.rpt
+  set report $::env(REPORTS_DIR)/${stem}_route_drc.rpt
+  if {[file exists $report] && [file size $report] > 0} {
+    write_db $::env(RESULTS_DIR)/${stem}_unclean.odb
+  }
+  resync_route_clean $report
 }
 
 # The router's markers of the stage, from the report that its detailed_route wrote:

@@ -234,6 +234,57 @@ global-route guides of those nets, which global routing gives them again the
 same way, and the pin access of the start registers on ``net24240`` and
 ``net24243``, the two local scan-enable nets that the new registers joined.
 
+The three boxes are pins of the updated kit's cells. The kit's SDFHx1 has an
+M2 bar in its SE pin (``RECT 0.211 0.036 1.229 0.054`` on M2, joining the
+pin's two M1 parts), and the first run's diagnostic database shows both scan-enable
+shorts on such bars: ``u_plate_buffer.wait_count_q[13]_reg``, a new register
+at ``(120.10, 83.70)``, puts its bar at ``y = 83.736`` to ``83.754`` from
+``x = 120.31`` to ``121.33``, where the start net ``_000499_`` keeps its M2 jog,
+and ``u_plate_input.position_q[1]_reg`` (mirrored, row at ``y = 83.97``) puts
+its bar under the M2 wire of the start net ``net24891``. The third box is the
+A pin of the new MAJIxp5 ``resync__124286_``, whose M2 landing lies on the
+start net ``_020595_``. The start database had routed those start nets over
+fillers, or over cells that the patch removed. None of them had lost its
+wires, so the route was not given them, and the router kept their wires
+through every iteration.
+
+The route (``resync_route_changes`` in ``flow/resync/common.tcl``) now also
+takes the wires off every net with a routed shape on M1, V1 or M2 over a new,
+resized or moved cell (the cell's box with 36 nm on either side), and the
+later passes that moved cells are gone. Three runs followed, at eight
+threads:
+
+.. code-block:: text
+
+   run 5   574 + 92 nets    markers by iteration 502 26 6 0; the stage then stopped
+                            on nets left without wires (no database written)
+   run 6   574 + 92 nets    stopped before the detailed route: 93 nets to route
+                            again had no global-route guide
+   run 7   574 + 92 nets    guides for those 93 nets; markers 909 51 23 0
+
+Run 5 shows why: incremental global routing gives guides only to nets whose
+connections changed, and the detailed router routes only nets with guides,
+so the 92 nets over changed cells, and one other net to route again, were
+left with no wire. In run 6 a pin of each was taken off and put back, which
+did not mark them for global routing; the check that now runs before the
+detailed route stopped the stage on the 93 nets without a guide. In run 7,
+each net to route again that has no guide gets one on every layer from M1 to
+M4, or to the highest layer of its old wires, over the box of those wires and
+its pins with 1 um on every side. Its detailed route ended without a marker
+after the fourth iteration (27 minutes, 27.0 GB peak), no antenna violation
+was found, and the patched database was written
+(``build/flow/resync/results/8_1_patch.odb``). Its netlist compared with the
+synthesized patched RTL (``compare.py --expect-equal``):
+
+.. code-block:: text
+
+   registers: 7039 synthesized, 7039 in the database, 7036 paired by name, 3 by function, 0 renamed
+   clock gates: 67 synthesized, 67 in the database (clones joined), 67 mapped
+   endpoints compared: 7977; equal by structure 5267, proved equal 2710, different 0
+   differences: 0
+
+The patch adds and removes 824 cells, 0.99% of the start database's 82,835.
+
 The route stage now also stops when its detailed route leaves any marker
 (``resync_route_clean`` in ``flow/resync/common.tcl``), which it showed on the
 diagnostic run's report (9 markers) and passed on the kit-update ECO's last

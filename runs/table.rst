@@ -47,14 +47,20 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    resync patch 3       b3ddc43        patch route    -         -        -         -        3 shorts, stopped  -
    resync patch 4       923f9fb        patch route    -         -        -         -        11 markers, stage  -
                                                                                             stopped itself
+   resync patch 5       before d13a725 patch route    -         -        -         -        0 after 4 passes;  -
+                                                                                            92 nets unrouted
+   resync patch 6       before d13a725 patch route    -         -        -         -        stopped: 93 nets   -
+                                                                                            without guides
+   resync patch 7       d13a725        patch route    -         -        -         -        0 after 4 passes   -
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
 *Clock tree and global route*, *Mutant baseline on the RTL as Yosys reads it*,
 *First full pass: route, final layout and sign-off*, *Exception census*,
 *Kit-update ECO*, *DRC coverage*, *Clean rebuild*, *Resynchronization ECO*
-(the four ``resync patch`` rows: the patch stage's detailed route, whose
-markers are the figure; the second ran on commit f955c16 with the scan-enable
+(the seven ``resync patch`` rows: the patch stage's detailed route, whose
+markers are the figure; runs 5 and 6 ran on edits of ``flow/resync/common.tcl``
+that commit d13a725 completes; the second ran on commit f955c16 with the scan-enable
 and padding fixes of commit b3ddc43 not yet committed, and the first three
 were stopped by hand). The two ``b3ddc43`` release rows are ``signoff run
 --release`` on the rebuilt 1.0 databases from a tree whose sign-off inputs

@@ -188,3 +188,10 @@ resync-port-hold: $(call resync_stamp,final)
 .PHONY: resync-frozen-table
 resync-frozen-table: $(call resync_stamp,final)
 	cp $(RESYNC_BUILD)/reports/keyer_resync_frozen.toml signoff/keyer_resync_frozen.toml
+
+# the README's picture of the release 1.1 database as it stands, scaled to 900 pixels
+.PHONY: resync-route-report
+resync-route-report:
+	IMAGE_DB=$(RESYNC_RESULTS)/6_final.odb IMAGE_FILE=$(RESYNC_BUILD)/route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/route_image.tcl
+	convert $(RESYNC_BUILD)/route.png -resize 900x doc/images/keyer_resync_routed.png

@@ -48,7 +48,7 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    resync patch 4       923f9fb        patch route    -         -        -         -        11 markers, stage  -
                                                                                             stopped itself
    resync patch 5       before d13a725 patch route    -         -        -         -        0 after 4 passes;  -
-                                                                                            92 nets unrouted
+                                                                                            nets unrouted     
    resync patch 6       before d13a725 patch route    -         -        -         -        stopped: 93 nets   -
                                                                                             without guides
    resync patch 7       d13a725        patch route    -         -        -         -        0 after 4 passes   -

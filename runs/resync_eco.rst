@@ -214,7 +214,7 @@ The fourth patch run (``make resync`` on commit 923f9fb) gave, by iteration:
    pass 3 (40 new cells moved, 102 nets):   219 28 18 11 11 11 11   the router stopped at its tenth iteration
                                                                     with 11 markers, and the stage stopped
 
-The last report (``build/flow/resync/reports/8_1_patch_route_drc.rpt``) holds
+Its last report (``8_1_patch_route_drc.rpt``, since overwritten by later runs) held
 five shorts and six end-of-line keep-out markers on M2: the three shorts of
 every run at their boxes, ``_000508_`` / ``net24240`` at ``(121.17, 83.11)``,
 ``_063721_`` / ``net24243`` beside it, and ``u_plate_buffer.macro_address_q[2][9]``
@@ -306,6 +306,70 @@ every pin of every new or resized cell. The same query on the frozen
 database finds 761 clock-gate pins with in-cell V1 cuts and 6 clock nets
 with a routed cut inside a keep-out, so applying it to the release 1.0
 databases would change them. The kit-update ECO keeps its one named pin.
+
+Timing rounds, cut keep-outs and final database
+-----------------------------------------------
+
+``make resync-flow`` then ran the later stages on the patched database of run
+7, at eight threads (commit d13a725; the later commits change records only).
+Each timing round reads the parasitics extracted from the wires of the stage
+before, repairs at the slow corner for setup and at the fast one for hold, and
+routes the changed nets with the route above. The flow's own timing, before
+and after each round (the figures after a round count new nets without
+wires):
+
+.. code-block:: text
+
+   8_1_patch, before round 1   setup -369.9 ps (TNS -8,829.4 ps)  hold +5.6 ps   46 slew, 1 capacitance misses
+                               worst: u_frame_set_gate.u_icg_part23/ENA (24 failing in that unit),
+                               u_config_sync.u_set_acknowledge_sync.d_reg/D -189.5 ps,
+                               u_plate_buffer.u_write_gate.u_icg_part6/ENA -22.0 ps
+   round 1 (8_2_repair)        18 buffers on 5 nets, 3 hold buffers, 18 cells resized (13 by Vt),
+                               1 pin swap; 21 cells added, 10 resized, 5 moved
+                               route: 48 + 45 nets (17 given guides), markers 312 19 7 0, 22 min
+   8_2_repair, before round 2  setup -80.8 ps (TNS -735.1 ps, 17 endpoints)  hold +15.4 ps
+                               worst: u_frame_set_gate.u_icg_part21/ENA
+   round 2 (8_3_repair)        8 cells resized (4 larger, 4 by Vt), no hold miss; 2 moved
+                               route: 26 + 11 nets (1 given guides), markers 106 1 5 0, 24 min
+   flow estimate after round 2 setup +10.2 ps, hold +15.4 ps
+
+The setup misses after the patch lie in three units that the patch changed:
+24 endpoints of the frame-set clock gate (its clones' enables), the set
+acknowledge's synchronizer input and 7 endpoints of the plate buffer. Their
+paths were not read one by one.
+The port hold that the kit-update rounds and sign-off read apart
+(``g_lane[0].u_lane.in_pixel[28]_reg/D``) read +17.7 ps before round 1 and
++17.9 ps before round 2, in the sign-off order.
+
+The cut keep-out stage (``8_4_cuts``) queried 453 new or resized cells, found
+53 with in-cell V1 cuts on 159 pins, and no routed cut inside a keep-out, so it
+kept every wire. The final stage wrote ``6_final`` (database, DEF, GDS and
+SPEF) and the generated ``[frozen]`` table: 468 standard cells excepted, each
+with its reason (removed, or resized and moved by legalization), and the six
+macros unchanged. ``make handoff-views-resync`` wrote the views at SS, TT and
+FF, one session a corner; ``checks/handoff_pins.py`` found the same 351 signal
+pins, 2 supply pins and 353 model pins a corner as the kit-update views, in
+name, direction, edge, order and shape. The views are committed under
+``views/resync/`` and the table as ``signoff/keyer_resync_frozen.toml``.
+
+The first ``signoff run signoff/keyer_resync.toml --record`` on that database
+(commit 5e8a393) passed lock, rebuilt, size, design, structure, bench,
+coverage, placement, equiv, crossings, frozen (468 changes allowed by the
+generated list), electrical, parasitics, slack (36 items), corners and lvs,
+and failed ``grid``::
+
+   fail pins: 1190086 supply pins are on no net of their kind (global_connect ties cells
+   that were added late): FILLER_0_10/VDD, FILLER_0_10/VSS, ...
+
+A count on the database gave 1,189,256 filler pins and 830 pins of 415 other
+cells (the 394 cells of the patch and the 21 of the first round) on no net,
+and none on the kit-update database. That database keeps no global
+connection rules (``ODB-0378``, "Global connections are not set up", in the
+log of every resynchronization stage), so each stage's ``global_connect`` did
+nothing. The run was stopped by hand after ``lvs``; it wrote no row. The
+final stage (``flow/resync/relib.tcl``) now adds the rules of the flow's power
+grid, connects every cell and stops if a supply pin stays open; only that
+stage ran again.
 
 Release 1.0 databases under the 1.1 tree (DR-21)
 ------------------------------------------------

@@ -732,8 +732,19 @@ that database, and ``make handoff-resync`` compares the 1.1 abstract and
 timing models with the kit-update ones pin by pin, as ``make handoff`` does
 for the two 1.0 databases. ``make handoff-resync`` writes its views to
 ``build/handoff/resync/`` and ``make handoff-views-resync`` keeps them in
-``views/resync/``. The 1.1 database is not built yet (run record
-*Resynchronization ECO*), so neither has run and no 1.1 view is committed.
+``views/resync/``. Both have run on the 1.1 database that ``make resync``
+built from commit d97b372 (run record *Resynchronization ECO*): the 1.1 views
+give the same 351 signal pins, 2 supply pins and 353 model pins a corner as
+the kit-update views, in name, direction, edge, order and shape.
+
+The clock-to-output of ``in_ready``, whose logic the patch changed, from
+``vid_clk`` at the smallest load of the models' tables (1.44 fF), in ps:
+
+.. code-block:: text
+
+                   kit-update views    1.1 views
+   SS rise / fall   262.96 / 264.32    263.43 / 264.25
+   FF rise / fall   147.62 / 148.32    147.68 / 148.71
 
 What the chip sees differently:
 

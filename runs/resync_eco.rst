@@ -299,7 +299,22 @@ A dry run of the same readings on the frozen database gave +30.1 ps in the
 kit-update order and +26.8 ps in the sign-off order, with the fast corner
 alone, against +26.845 ps from ``signoff run signoff/keyer.toml --only
 slack``. ``make resync-port-hold`` records both readings on the start and
-final databases. It has not run on the kit-update database.
+final databases; on the 1.1 database of commit d97b372 it gave
+(``build/flow/resync/reports/port_hold.txt``):
+
+.. code-block:: text
+
+   start (kit-update) database, kit-update order, slow and fast   +8.8 ps
+   start database, sign-off order, slow and fast                  +18.1 ps
+   start database, sign-off order, fast alone                     +18.0 ps
+   1.1 database, kit-update order, slow and fast                  +16.1 ps
+   1.1 database, sign-off order, slow and fast                    +17.9 ps
+   1.1 database, sign-off order, fast alone                       +17.8 ps
+
+each at ``g_lane[0].u_lane.in_pixel[28]_reg/D``, which is also the worst hold
+endpoint from any data port in every reading. So the flow's +8.8 ps on the
+kit-update database comes from its order of reading, not from the layout:
+read as sign-off reads it, the same endpoint has +18.0 ps.
 
 The V1 keep-outs of the resynchronization route are found by query, for
 every pin of every new or resized cell. The same query on the frozen

@@ -762,7 +762,18 @@ What the chip sees differently:
   and a resynchronization; at a third of the rate it does not (*Illampu-KEY
   specification*, Waiting for a plate line). Software that treats
   ``PLATE_ERROR`` as a marker error need not change.
-- The scan chains of ``vid_clk`` change in length: the patch removes 15
-  registers and adds 15, each new one stitched after the nearest register of
-  its clock. Chain lengths and polarities of the 1.1 netlist will come from
-  ``checks/scan_shift/run.py`` on it, which has not run.
+- The scan chains of ``vid_clk`` change in length, two also in polarity: the
+  patch removes 15 registers and adds 15, each new one stitched after the
+  nearest register of its clock. ``checks/scan_shift/run.py`` on the 1.1
+  netlist (database of commit d97b372) traced 7,036 scan flops in 16 chains
+  and shifted a pattern through each:
+
+  .. code-block:: text
+
+     chains                       clock    length (flops)  scan_out relative to scan_in
+     0, 7                         vid_clk  450 each        same polarity
+     1 to 3, 8 to 13              vid_clk  451 each        inverted
+     4                            vid_clk  443             inverted
+     5                            vid_clk  452             same polarity (1.0: inverted)
+     6                            vid_clk  458             same polarity (1.0: inverted)
+     14, 15                       fab_clk  362 each        same polarity

@@ -52,6 +52,11 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    resync patch 6       before d13a725 patch route    -         -        -         -        stopped: 93 nets   -
                                                                                             without guides
    resync patch 7       d13a725        patch route    -         -        -         -        0 after 4 passes   -
+   resync round 1       d13a725        detailed route -80.8     -735.1   +15.4     -        0 after 4 passes   -
+   resync round 2       d13a725        detailed route +10.2 est 0 est    +15.4 est -        0 after 4 passes   -
+   resync sign-off 1    5e8a393        sign-off       -         -        -         -        FAIL: grid,        -
+                                                                                            stopped after lvs
+   resync sign-off      d97b372        sign-off       +2.1      0        +15.4     -        SIGNOFF PASS       9,258 + 16,660 (final)
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
@@ -59,13 +64,18 @@ Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
 *First full pass: route, final layout and sign-off*, *Exception census*,
 *Kit-update ECO*, *DRC coverage*, *Clean rebuild*, *Resynchronization ECO*
 (the seven ``resync patch`` rows: the patch stage's detailed route, whose
-markers are the figure; runs 5 and 6 ran on edits of ``flow/resync/common.tcl``
+markers are the figure; the ``resync round 1`` row gives the flow's timing of
+that round's routed database from its extracted wires, read at the start of
+round 2, and the ``resync round 2`` row the resizer's estimate after its
+repairs, since its wires are extracted only by the final stage, whose
+timing is the ``resync sign-off`` row's; runs 5 and 6 ran on edits of ``flow/resync/common.tcl``
 that commit d13a725 completes; the second ran on commit f955c16 with the scan-enable
 and padding fixes of commit b3ddc43 not yet committed, and the first three
 were stopped by hand). The two ``b3ddc43`` release rows are ``signoff run
 --release`` on the rebuilt 1.0 databases from a tree whose sign-off inputs
 equal that commit's (``runs/signoff_release_1_1.txt``). ``runs/signoff.csv`` is written by ``signoff run --record``
-(rows ``keyer`` and ``keyer-update``); ``runs/signoff_first_pass.txt``,
+(rows ``keyer``, ``keyer-update`` and ``keyer-resync``); ``runs/signoff_resync.txt``
+is the console output of the recorded 1.1 run; ``runs/signoff_first_pass.txt``,
 ``runs/signoff_frozen_recheck.txt`` and ``runs/signoff_kit_update.txt`` are
 the console output of those runs, and ``runs/signoff_release.txt`` that
 of the two ``--release`` runs. The release rows are runs on the tree of commit

@@ -37,20 +37,24 @@ of release 1.0, and so are its figures. Both configurations pass from a build
 folder that held no hand-off views (*Clean rebuild*, "Clean checkout and make
 signoff"). Release 1.0.1 is the commit that first carries this paragraph.
 
-**Release 1.1 (in progress).** Resynchronization no longer stops the streams
-for good (*Illampu-KEY specification*, "Resynchronization in release 1.1";
-DR-19 to DR-23). The RTL, model and testbench changes are patches in eco/
-that make applies to a copy under build/resync, and rtl/ stays at release
-1.0. The function checks of `signoff/keyer_resync.toml` pass (*Resynchronization
-ECO*). `signoff run --release` passes again on both release 1.0 databases
-on the 1.1 tree (`runs/signoff_release_1_1.txt`), and the 1.1 tree leaves
-their stage hashes unchanged, so `make signoff` rebuilds neither. The
-functional ECO of the kit-update database (`make resync`) has not finished:
-its patch route left markers in four runs; the causes found and the fixes
-made are in *Resynchronization ECO*, "Patch route", and three M2 shorts at
-fixed places remain.
-The 1.1 database, its views and its sign-off are not done, so release 1.1 is
-not declared.
+**Release 1.1 (signed off, not yet declared).** Resynchronization no longer
+stops the streams for good (*Illampu-KEY specification*, "Resynchronization in
+release 1.1"; DR-19 to DR-23). The RTL, model and testbench changes are
+patches in eco/ that make applies to a copy under build/resync, and rtl/ stays
+at release 1.0. The functional ECO of the kit-update database (`make resync`)
+builds the 1.1 database: 394 cells added and 430 removed by the patch, two
+timing rounds and the cut keep-out stage. It passes `signoff run
+signoff/keyer_resync.toml`: `SIGNOFF PASS keyer-resync`, 30 checks passed
+(recorded run on the database that commit d97b372 builds,
+`runs/signoff_resync.txt`, row `keyer-resync` of `runs/signoff.csv`). Its
+hand-off views are in `views/resync/` and give the same pins as the
+kit-update views. `signoff run --release` passes again on both release 1.0
+databases on the 1.1 tree (`runs/signoff_release_1_1.txt`), and the 1.1 tree
+leaves their stage hashes unchanged, so `make signoff` rebuilds neither. Not
+done yet for 1.1: the further DRC draws that release 1.0 had (`make -j 4
+drc-coverage-resync`), so release 1.1 is not declared. The route and its
+fixes are in *Resynchronization ECO*. The picture of the 1.1 database
+(`make resync-route-report`) is `doc/images/keyer_resync_routed.png`.
 
 RTL freeze: the RTL is frozen at commit 4e15205. rtl/ has not changed since;
 the kit-update ECO is a script on the frozen database and changes no RTL.
@@ -62,31 +66,32 @@ of commit ed16211, release run on commit e33fd2a); ECO figures from the
 kit-update ECO database of commit e33fd2a at the updated kit's raised wire
 capacitance (recorded and release runs on that commit). The picture above is
 drawn by `flow/route_image.tcl` from the ECO database of commit e33fd2a and
-scaled by `make update-route-report`.
+scaled by `make update-route-report`. Release 1.1 figures come from the
+recorded sign-off run on the database that commit d97b372 builds.
 
-| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | run |
-|---|---|---|---|---|
-| throughput | 2.0 Gpixel/s | 2.0 | 2.0 | `signoff run`, bench `test=workload` |
-| latency | at most 27 vid_clk cycles | 22 | 22 | `signoff run`, bench `test=workload` |
-| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | +17.2 ps | +10.2 ps | `signoff run` (slack) |
-| shift mode setup, SS | WNS 0 at 10 ns | +303.0 ps | +274.1 ps | `signoff run` (slack) |
-| hold at FF | 0 | +8.9 ps, both modes | +15.5 ps, both modes | `signoff run` (slack) |
-| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.7 to 284.2 ps, skew 59.4 ps; FF 140.1 to 180.8 ps, skew 40.7 ps | `checks/clock_tree.tcl` on each final database |
-| clock pin slew | 60 ps at TT | 35.7 ps | 39.4 ps | `signoff run` (clocks) |
-| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 34.7 ps | `signoff run` (sdc, clocks) |
-| cells | about 51,000 | 63,927 logic cells (80,197 placed with the tree, repair and taps) | 66,456 logic cells (82,829 placed) | `signoff run` (size, placement) |
-| SLVT share | at most 32% | 6.6% of cells | 6.7% of cells | `checks/vt_share.py` on each final netlist |
-| outline aspect and area | 1.3 to 1.6, at most 47,100 um2 | 1.441, 47,014 um2 | 1.441, 47,014 um2 (unchanged) | `signoff run` (goals) |
-| starting utilization | 54% | 54.01% (57.43% at the end) | 57.88% at the end | `checks/utilization.py`, `signoff run` (placement) |
-| banned cells of the kit update | none | 6,353 | 0 | baseline of `make update`, `signoff run` (platform in routing) |
-| outline, macros, pins after the ECO | unchanged | - | unchanged; 35 moved standard cells excepted | `signoff run` (frozen) |
-| coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | `signoff run` (coverage) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
-| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | `signoff run` (drc, lvs), `make drc-coverage` |
-| IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
-| power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | `signoff run` (power) |
-| layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
+| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | release 1.1 (database d97b372) | run |
+|---|---|---|---|---|---|
+| throughput | 2.0 Gpixel/s | 2.0 | 2.0 | 2.0 | `signoff run`, bench `test=workload` |
+| latency | at most 27 vid_clk cycles | 22 | 22 | 22 | `signoff run`, bench `test=workload` |
+| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | +17.2 ps | +10.2 ps | +2.1 ps | `signoff run` (slack) |
+| shift mode setup, SS | WNS 0 at 10 ns | +303.0 ps | +274.1 ps | +293.3 ps | `signoff run` (slack) |
+| hold at FF | 0 | +8.9 ps, both modes | +15.5 ps, both modes | +15.4 ps, both modes | `signoff run` (slack) |
+| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.7 to 284.2 ps, skew 59.4 ps; FF 140.1 to 180.8 ps, skew 40.7 ps | SS 225.5 to 284.9 ps, skew 59.4 ps; FF 140.1 to 181.0 ps, skew 40.9 ps | `checks/clock_tree.tcl` on each final database |
+| clock pin slew | 60 ps at TT | 35.7 ps | 39.4 ps | 39.4 ps | `signoff run` (clocks) |
+| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 34.7 ps | met; within 35.2 ps | `signoff run` (sdc, clocks) |
+| cells | about 51,000 | 63,927 logic cells (80,197 placed with the tree, repair and taps) | 66,456 logic cells (82,829 placed) | 65,836 logic cells (82,814 placed) | `signoff run` (size, placement) |
+| SLVT share | at most 32% | 6.6% of cells | 6.7% of cells | 6.7% of cells | `checks/vt_share.py` on each final netlist |
+| outline aspect and area | 1.3 to 1.6, at most 47,100 um2 | 1.441, 47,014 um2 | 1.441, 47,014 um2 (unchanged) | 1.441, 47,014 um2 (unchanged) | `signoff run` (goals) |
+| starting utilization | 54% | 54.01% (57.43% at the end) | 57.88% at the end | 57.88% at the end | `checks/utilization.py`, `signoff run` (placement) |
+| banned cells of the kit update | none | 6,353 | 0 | 0 | baseline of `make update`, `signoff run` (platform in routing) |
+| outline, macros, pins after the ECO | unchanged | - | unchanged; 35 moved standard cells excepted | unchanged; 468 removed or moved standard cells excepted | `signoff run` (frozen) |
+| coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | 99.7% lines, 98.7% branches (1.1 RTL and bench) | `signoff run` (coverage) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
+| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | 368,304 um, 761,582 vias, 0 markers | `signoff run` (routing) |
+| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; the sign-off sample of 103 windows only | `signoff run` (drc, lvs), `make drc-coverage` |
+| IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
+| power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | 72.70 mW | `signoff run` (power) |
+| layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
 
 ## Status
 
@@ -109,21 +114,26 @@ Open or limited, each written down in the run records:
   draw passed. The other 246 windows have not been checked, 84 of them
   standard-cell windows away from the macros.
 - The `rtl` check rests on 20,000 random cycles for 1,218 (frozen) and 1,220
-  (ECO) of 22,211 compare points in the release runs, the lane ratio
-  products; the rest is proved.
+  (ECO, and release 1.1) of 22,211 compare points in the release runs, the
+  lane ratio products; the rest is proved.
 - Timing through the SRAM macros uses their typical-only views.
-- The flow's own timing reads +8.8 ps of hold at one input-port endpoint of the
-  ECO database, where sign-off reads +15.5 ps over the design.
 - In the release 1.0 and 1.0.1 databases, resynchronization can stop both
   streams for good after a stray video start-of-frame, a video frame with
   missing lines or a short plate line, with a plate source a line ahead of the
   video (*Illampu-KEY design review*, DR-14 and DR-15). These stay as the 1.0
-  model's two strict expected failures. The 1.1 sources fix it. The 1.1
-  database is not built and signed off yet: the patch stage of `make resync`
-  ends with three M2 shorts at fixed places that neither routing the nets
-  again nor moving the nearby new cells removed; its last run (commit
-  923f9fb) stopped itself on 11 markers (*Resynchronization ECO*, "Patch
-  route").
+  model's two strict expected failures; release 1.1 fixes them.
+- Release 1.1 is signed off but not declared: the ten further DRC draws of
+  its database (`make -j 4 drc-coverage-resync`) have not run, so only the
+  sign-off's own sample of 103 windows has been checked on it. Its setup
+  slack is +2.1 ps at SS, on the patched enable path of the frame-set clock
+  gate (`u_plate_input.position_q[4]_reg` to `u_frame_set_gate.u_icg_part21/ENA`).
+  `signoff/keyer_resync.toml` lists no `[[fault]]` case, so its `faults`
+  check does not apply (the kit-update configuration has one).
+- The earlier open item "the flow's own timing reads +8.8 ps of hold at one
+  input-port endpoint of the ECO database, where sign-off reads +15.5 ps" is
+  explained: read in sign-off's order (parasitics before the SDC), the flow
+  gives +18.0 ps at that endpoint of the kit-update database and +17.8 ps on
+  the 1.1 database (`make resync-port-hold`, *Resynchronization ECO*).
 - The release 1.1 routes take the clock root nets' double-spacing rule off
   for each route and put it back after it, so wires that the router writes
   beside or onto those nets there keep only the default spacing.
@@ -165,11 +175,9 @@ signoff/keyer_update.toml`, the project's own checks on both final layouts
 census, utilization) and the fault cases, which show each own check passing on
 its clean input and failing on a bad input of its own. A third part, `make
 signoff-resync`, builds the release 1.1 database (`make resync`), its views,
-and runs `signoff run signoff/keyer_resync.toml` with the own checks on it;
-it fails today, because the patch stage of `make resync` stops on three
-routing markers and `signoff/keyer_resync_frozen.toml`, which that stage
-generates, is not committed yet. Each part runs and fails on its own, so the
-two 1.0 parts still run. `make signoff-frozen` and `make signoff-update` run
+and runs `signoff run signoff/keyer_resync.toml` with the own checks and their
+fault cases on it. Each part runs and fails on its own, so a failing part
+does not stop the others. `make signoff-frozen` and `make signoff-update` run
 one 1.0 database each. `make handoff`
 writes the views of both databases into `build/handoff/`, and `make -j 4
 drc-coverage` runs the ten further DRC draws of each database and lists the

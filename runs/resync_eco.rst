@@ -386,6 +386,28 @@ final stage (``flow/resync/relib.tcl``) now adds the rules of the flow's power
 grid, connects every cell and stops if a supply pin stays open; only that
 stage ran again.
 
+Sign-off of the 1.1 database
+----------------------------
+
+The second ``signoff run signoff/keyer_resync.toml --record`` (database of
+commit d97b372, views rebuilt from it) ended ``SIGNOFF PASS keyer-resync: 30
+passed; not applicable: antenna, levels, faults, record``
+(``runs/signoff_resync.txt``, row ``keyer-resync`` of ``runs/signoff.csv``).
+Setup is +2.1 ps at SS on ``u_plate_input.position_q[4]_reg`` to
+``u_frame_set_gate.u_icg_part21/ENA``, the patched enable path that round 1
+left at -80.8 ps in the flow's reading; hold is +15.4 ps at FF in both modes;
+shift setup +293.3 ps. The grid check passed with every supply pin on its
+net. ``faults`` does not apply: the configuration lists no ``[[fault]]`` case.
+
+The project's own checks on the 1.1 database (``make own-checks-resync``) all
+passed: scan shift (16 chains, 7,036 flops, lengths in the integration notes),
+four-state, the clock tree at SS (insertion 225.5 to 284.9 ps, skew 59.4 ps)
+and FF (140.1 to 181.0 ps, skew 40.9 ps), SLVT share 6.7% of 82,814 cells, and
+the exception census. ``make check-faults-resync`` showed each of them and the
+utilization check passing on its clean input and failing on its bad one.
+The ten further DRC draws (``make -j 4 drc-coverage-resync``) had not
+finished when this was written.
+
 Release 1.0 databases under the 1.1 tree (DR-21)
 ------------------------------------------------
 

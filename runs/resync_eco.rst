@@ -405,8 +405,13 @@ four-state, the clock tree at SS (insertion 225.5 to 284.9 ps, skew 59.4 ps)
 and FF (140.1 to 181.0 ps, skew 40.9 ps), SLVT share 6.7% of 82,814 cells, and
 the exception census. ``make check-faults-resync`` showed each of them and the
 utilization check passing on its clean input and failing on its bad one.
-The ten further DRC draws (``make -j 4 drc-coverage-resync``) had not
-finished when this was written.
+``signoff run signoff/keyer_resync.toml --release`` on the same database
+ended ``SIGNOFF PASS keyer-resync: 31 passed``
+(``runs/signoff_release_resync.txt``). Of the ten further DRC draws
+(``make -j 4 drc-coverage-resync``), seeds 1 and 2 ran and passed; seed 2 is
+the draw that found the V1.S.2 marker on the first kit-update database. The
+other eight have not run, and the windows of the two draws have not been
+listed with ``checks/drc_windows.py``.
 
 Release 1.0 databases under the 1.1 tree (DR-21)
 ------------------------------------------------

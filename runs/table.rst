@@ -57,6 +57,8 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    resync sign-off 1    5e8a393        sign-off       -         -        -         -        FAIL: grid,        -
                                                                                             stopped after lvs
    resync sign-off      d97b372        sign-off       +2.1      0        +15.4     -        SIGNOFF PASS       9,258 + 16,660 (final)
+   release, 1.1         d97b372        sign-off       +2.1      0        +15.4     -        SIGNOFF PASS       9,258 + 16,660 (final)
+   1.1: DRC seeds 1, 2  d97b372        sign-off drc   -         -        -         -        pass (both)        -
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,

@@ -50,9 +50,12 @@ signoff/keyer_resync.toml`: `SIGNOFF PASS keyer-resync`, 30 checks passed
 hand-off views are in `views/resync/` and give the same pins as the
 kit-update views. `signoff run --release` passes again on both release 1.0
 databases on the 1.1 tree (`runs/signoff_release_1_1.txt`), and the 1.1 tree
-leaves their stage hashes unchanged, so `make signoff` rebuilds neither. Not
-done yet for 1.1: the further DRC draws that release 1.0 had (`make -j 4
-drc-coverage-resync`), so release 1.1 is not declared. The route and its
+leaves their stage hashes unchanged, so `make signoff` rebuilds neither.
+`signoff run signoff/keyer_resync.toml --release` passes on the 1.1 database:
+`SIGNOFF PASS keyer-resync`, 31 passed (`runs/signoff_release_resync.txt`).
+Not done yet for 1.1: eight of the ten further DRC draws that release 1.0 had
+(`make -j 4 drc-coverage-resync`; seeds 1 and 2 passed), so release 1.1 is
+not declared. The route and its
 fixes are in *Resynchronization ECO*. The picture of the 1.1 database
 (`make resync-route-report`) is `doc/images/keyer_resync_routed.png`.
 
@@ -88,7 +91,7 @@ recorded sign-off run on the database that commit d97b372 builds.
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | 99.7% lines, 98.7% branches (1.1 RTL and bench) | `signoff run` (coverage) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
 | routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | 368,304 um, 761,582 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; the sign-off sample of 103 windows only | `signoff run` (drc, lvs), `make drc-coverage` |
+| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; the sign-off sample and draws of seeds 1 and 2 only | `signoff run` (drc, lvs), `make drc-coverage` |
 | IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
 | power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | 72.70 mW | `signoff run` (power) |
 | layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
@@ -122,9 +125,9 @@ Open or limited, each written down in the run records:
   missing lines or a short plate line, with a plate source a line ahead of the
   video (*Illampu-KEY design review*, DR-14 and DR-15). These stay as the 1.0
   model's two strict expected failures; release 1.1 fixes them.
-- Release 1.1 is signed off but not declared: the ten further DRC draws of
-  its database (`make -j 4 drc-coverage-resync`) have not run, so only the
-  sign-off's own sample of 103 windows has been checked on it. Its setup
+- Release 1.1 is signed off but not declared: of the ten further DRC draws
+  of its database (`make -j 4 drc-coverage-resync`) only seeds 1 and 2 have
+  run (both passed), besides the sign-off's own sample of 103 windows. Its setup
   slack is +2.1 ps at SS, on the patched enable path of the frame-set clock
   gate (`u_plate_input.position_q[4]_reg` to `u_frame_set_gate.u_icg_part21/ENA`).
   `signoff/keyer_resync.toml` lists no `[[fault]]` case, so its `faults`

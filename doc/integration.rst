@@ -650,7 +650,9 @@ stock rules, the ECO figures read the ECO's own SPEF (updated rules) on the
 database of commit e33fd2a. The ECO rebalanced the tree (run record *Kit-update ECO*), so
 its branches moved by up to 9 ps at SS. ``vid_clk`` must run while ``vid_rst_n`` is low, which must
 last at least 4 vid_clk cycles. ``fab_rst_n`` is synchronous to ``fab_clk`` and
-must last at least 2 fab_clk cycles.
+must last at least 2 fab_clk cycles. ``fab_clk`` runs at 400 MHz or slower. At
+power-up, ``fab_rst_n`` must be sampled low at a rising edge of ``fab_clk``
+before ``vid_rst_n`` is released.
 
 Scan chains
 -----------

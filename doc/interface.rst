@@ -112,13 +112,18 @@ pending. A read of CONTROL gives bit 0 set while an update is pending and bit
 STATUS bits 0 and 1 are sticky and cleared by writing 1. ACTIVE_BANK is the
 bank that the video domain reads once every acknowledged update has taken
 effect. VIDEO_NOT_READY is 1 while the video domain is in reset or waits for
-its restore, as seen through a synchronizer.
+its restore, as seen through a synchronizer. STATUS bits, VIDEO_NOT_READY and
+acknowledges reach the other domain within 6 fab_clk and 2 vid_clk cycles. For
+two fab_clk cycles after a fabric reset the register port sees the video
+domain as ready. The restore ends within 12 fab_clk and 24 vid_clk cycles of
+the later release of the two resets.
 
 A CONTROL write also fixes the order of the next coefficient access. After a
 write with SWAP the next access gets ERROR. After a write with UPDATE alone,
-the next access waits until the update has been sent, so a stream of accesses
-never holds an update back. A CONTROL write in the cycle in which the previous
-update is acknowledged is accepted.
+a commit or a read of words 0 to 5 waits until the update has been sent, so a
+stream of accesses never holds an update back. Writes to words 0 to 4 and
+accesses to words 6 and 7 do not wait for it. A CONTROL write in the cycle in
+which the previous update is acknowledged is accepted.
 
 After a fabric reset alone the registers, ACTIVE_BANK and CONTROL read their
 defaults, while the video keeps its applied settings and bank until software
@@ -127,7 +132,8 @@ requests an update. A later video reset then restores the defaults and bank 0.
 A coefficient row of region ``r`` has eight words. Word ``w`` (0 to 5) holds
 element ``2 w`` in bits 15:0 and element ``2 w + 1`` in bits 31:16, in the
 element order of the specification's Memories section. Words 6 and 7 read 0
-and ignore writes. A write to words 0 to 4 goes into a staging row. A write
+and ignore writes. A write to words 0 to 4 goes into a staging row. The staging row has no
+reset. A write
 to word 5 completes the staging row and commits it to region ``r`` of the
 shadow bank. A write to words 0 to 4 waits only while a commit is in flight,
 and a write to word 5 waits until the channel is idle. The commit is posted:
@@ -151,8 +157,8 @@ flops, so ``ahb_hreadyout`` and ``ahb_hresp`` answer in the data phase.
    transfer                                    response
    =========================================== ==================================================
    IDLE or BUSY, or ``ahb_hsel`` at 0          OKAY, no wait state
-   size other than word, or unaligned address  ERROR
-   unmapped register offset                    ERROR
+   size other than word, or unaligned address  ERROR at once
+   unmapped register offset                    ERROR at once
    register write                              OKAY, no wait state
    register read                               OKAY after one wait state
    coefficient access, swap pending            ERROR
@@ -181,16 +187,20 @@ Requests that meet
    coefficient read while a coefficient write is in flight   wait states until the write is acknowledged
    register write while an update is pending                 takes effect with the next update
    CONTROL request while an update is pending                ignored
-   settings update and a plate start-of-frame                the update is captured at the first plate start-of-frame
-                                                             accepted after the request reaches vid_clk, within about
-                                                             3 fab_clk cycles of the CONTROL write, once the video has
-                                                             taken the set captured before; which of two close frames
-                                                             gets it is free, and a frame never mixes two sets
+   settings update and a plate start-of-frame                once the video has taken the set captured before, the
+                                                             update is captured by the first plate start-of-frame
+                                                             accepted 3 fab_clk and 3 vid_clk cycles or more after the
+                                                             CONTROL write, or by an earlier one; after a commit in
+                                                             flight or the release of a fabric reset the count starts
+                                                             8 fab_clk cycles later; a frame never mixes two sets
    swap and the first transfer of the frame                  that transfer reads the new bank
    STATUS write-one-to-clear and a new error                 the bit stays set
-   video reset and the streams                               readys 0 from the first edge of the reset; the transfer
-                                                             accepted at that edge and every transfer in flight are
-                                                             discarded
+   video reset and the streams                               counting the first rising edge of vid_clk at which
+                                                             ``vid_rst_n`` is low as the first, both readys are 0
+                                                             from the fifth (the sixth if that first sample is
+                                                             metastable); transfers whose output is due after that
+                                                             edge give none, and outputs due up to it may still
+                                                             appear, in order
    video reset and a pending settings update                 applied with the restore after the reset
    video reset and a coefficient access                      a waiting access ends in ERROR; a write may or may not
                                                              have reached the macro

@@ -450,9 +450,10 @@ expired wait alike, and crosses to the fabric domain as before.
 Resets
 ^^^^^^
 
-Resets behave as in release 1.0. Both readys are 0 from the first edge of a
-video reset until the restore that follows it has ended, and the restore waits
-while the fabric domain is in reset. A fabric reset alone does not affect the
+Resets behave as in release 1.0. Both readys are 0 from the edge at which a
+video reset clears them (Video reset) until the restore that follows it has
+ended, and a restore not yet seen by the video side waits while the fabric
+domain is in reset. A fabric reset alone does not affect the
 streams, the resynchronization or the wait count. A video reset empties both
 buffers and puts both streams into resynchronization under the rules of this
 section. The wait count is 0 through the reset and the restore. The end of the
@@ -603,8 +604,9 @@ Clocks, resets and modes
    fab_clk   AHB-Lite and register file  2.500 ns   10 ns
    ========= =========================== ========== ==========================
 
-The two clocks are asynchronous. In shift mode ``test_mode`` and ``scan_en``
-are 1 and both clocks come from their pins. In func mode both are 0.
+The two clocks are asynchronous. fab_clk runs at 400 MHz or slower. In shift
+mode ``test_mode`` and ``scan_en`` are 1 and both clocks come from their pins.
+In func mode both are 0.
 
 Video reset
 ~~~~~~~~~~~
@@ -615,7 +617,10 @@ is the early reset, and one more flop gives the core reset. The early reset
 clears ``in_ready`` and ``plate_ready`` one cycle before the core reset clears
 the logic behind them, so no port accepts a transfer while that logic is in
 reset and no unsynchronized edge reaches any flop other than the first stage.
-A transfer accepted at the edge at which the readys are cleared is discarded.
+Counting the first rising edge of vid_clk at which ``vid_rst_n`` is low as the
+first, both readys are 0 from the fifth (the sixth if that first sample is
+metastable). A transfer accepted at the edge at which the readys are cleared
+is discarded.
 Every valid bit, handshake level and macro enable is cleared by the core
 reset. In test mode the pin bypasses the synchronizer.
 
@@ -649,15 +654,19 @@ last applied settings.
 The minimum length of a fabric reset is 2 fab_clk cycles. The request levels
 fall at the first edge of the reset. The video side sees a fall within three
 vid_clk cycles and drops its acknowledge a cycle later, so every acknowledge
-is low 4 ns after that edge, before the end of a 5 ns reset. The fabric side's
-acknowledge synchronizers reset to 1, so after the release no request starts
-until a low acknowledge has passed them.
+is low 4 ns after that edge, before the end of a 5 ns reset. A restore sent
+before a fabric reset can still end within three vid_clk cycles of the reset's
+first edge, with the set that it carried. The fabric side's acknowledge
+synchronizers reset to 1, so after the release no request starts until a low
+acknowledge has passed them.
 
 Both resets
 ~~~~~~~~~~~
 
-When both domains are reset, the video domain waits for the restore until the
-fabric domain is out of reset. The restore then brings the defaults.
+At power-up, ``fab_rst_n`` must be sampled low at a rising edge of fab_clk
+before ``vid_rst_n`` is released. When both domains are reset, the video domain
+waits for the restore until the fabric domain is out of reset. The restore then
+brings the defaults.
 
 Memories
 --------
@@ -734,8 +743,8 @@ Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, an M5 and M6 mesh over the core and the
-macros (landing on the macros' M4 supply pins), and M8 and M9 straps that
-carry the block's supply pins. Signals route on M2 to M7. Sign-off feeds each
+macros (landing on the macros' M4 supply pins), and M7, M8 and M9 straps, with
+the block's supply pins on M8 and M9. Signals route on M2 to M7. Sign-off feeds each
 rail at the chip's bump positions over the block, which *Illampu-KEY
 integration notes* state, and the static drop stays under 3% of the supply on
 each rail, taking 5 mW for each fakeram7_2048x39 and 4 mW for each

@@ -125,9 +125,21 @@ stream of accesses never holds an update back. Writes to words 0 to 4 and
 accesses to words 6 and 7 do not wait for it. A CONTROL write in the cycle in
 which the previous update is acknowledged is accepted.
 
-After a fabric reset alone the registers, ACTIVE_BANK and CONTROL read their
-defaults, while the video keeps its applied settings and bank until software
-requests an update. A later video reset then restores the defaults and bank 0.
+A swap always moves the video to the bank that it does not read, which the
+register port writes. ACTIVE_BANK and the restore follow the bank that the
+video reads, also after a fabric reset. After a fabric reset alone the
+registers and CONTROL read their defaults, while the video keeps its applied
+settings and bank until software requests an update. ACTIVE_BANK reads 0 for
+at most the first four fab_clk cycles after the release and then the bank
+that the video reads. While the video domain is in reset or waits for its
+restore, ACTIVE_BANK keeps the bank that the video read before its reset. A
+later video reset then restores the defaults and the bank that
+the video read before it. A fabric reset that ends while the video domain is
+in reset or waits for its restore counts as a reset of both domains, whose
+restore brings bank 0. In release 1.0 a fabric reset sets the register port's
+copy of the bank to 0 and each acknowledged swap toggles it, so after a fabric
+reset while the video reads bank 1, ACTIVE_BANK names the other bank and a
+later restore puts the video on that bank.
 
 A coefficient row of region ``r`` has eight words. Word ``w`` (0 to 5) holds
 element ``2 w`` in bits 15:0 and element ``2 w + 1`` in bits 31:16, in the
@@ -213,11 +225,13 @@ Requests that meet
 Release 1.1
 -----------
 
-Release 1.1 changes the resynchronization rules only (*Illampu-KEY
+Release 1.1 changes the resynchronization rules (*Illampu-KEY
 specification*, Markers and resynchronization, subsection Resynchronization in
-release 1.1). The ports, their widths and clocks, the registers and their
-fields, the STATUS bits, the clock-domain crossings, the throughput and the
-latency of 22 edges are those of release 1.0. What changes at the streams:
+release 1.1) and the register port's copy of the active bank after a fabric
+reset (Register map). The ports, their widths and clocks, the registers and
+their fields, the STATUS bits, the throughput and the latency of 22 edges are
+those of release 1.0, and so are the clock-domain crossings but for one more
+synchronizer, which brings the video's active bank to the register port. What changes at the streams:
 
 - In resynchronization ``in_ready`` is 1 and the video's transfers are
   accepted and discarded up to the start-of-frame that pairs with the plate.

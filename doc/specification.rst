@@ -519,10 +519,11 @@ its line 11, and the plate keeps it. The video discards the rest of its frame
 Unchanged in release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Ports, registers and their addresses, ``STATUS``, the crossings, the
-throughput of two pixels per clock, the latency of 22 clocks, the arithmetic,
-the settings and bank swap, and the AHB and reset behaviour are those of
-release 1.0. ``in_ready`` and ``plate_ready`` are still flops with no
+Ports, registers and their addresses, ``STATUS``, the throughput of two
+pixels per clock, the latency of 22 clocks, the arithmetic, the settings and
+bank swap, and the AHB and reset behaviour are those of release 1.0, except
+the register port's copy of the active bank (Fabric reset), which adds one
+crossing. ``in_ready`` and ``plate_ready`` are still flops with no
 combinational gate on the outputs, and their next states take the other
 stream's valid as before. A discarded transfer gives no output and no macro
 access. The hold and the bound act only in resynchronization and in a wait for
@@ -649,7 +650,16 @@ resets the register file and the fabric side of every handshake, and drops
 every request. The held bus has no reset, so it stays stable under a request
 that the video side may still see, and the first restore after a fabric reset
 sends the defaults. The video path keeps running on its
-last applied settings.
+last applied settings and bank.
+
+In release 1.1 the register port's copy of the active bank (ACTIVE_BANK, and
+the bank that a restore sends) takes the video's bank whenever no settings
+request is in flight and the video domain is ready. The video's bank reaches
+the fabric domain through a two-stage synchronizer and one more flop, so that
+a video reset, which clears the video's bank, is seen as not-ready no later
+than as a change of bank, and the copy holds while the video is not ready.
+A fabric reset therefore no longer loses the bank. In release 1.0 a fabric
+reset sets the copy to 0.
 
 The minimum length of a fabric reset is 2 fab_clk cycles. The request levels
 fall at the first edge of the reset. The video side sees a fall within three

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
---- a/rtl/keyer.sv	2026-12-26 13:42:24.338501223 +0000
-+++ b/rtl/keyer.sv	2026-12-26 13:55:52.342199659 +0000
+--- a/rtl/keyer.sv	2026-12-27 15:19:06.590338337 +0000
++++ b/rtl/keyer.sv	2026-12-27 15:19:26.868035059 +0000
 @@ -55,8 +55,8 @@
  
    // input registers and marker checks
@@ -135,18 +135,153 @@ diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
      .plate_word        (plate_word)
    );
  
-@@ -445,7 +436,7 @@
+@@ -208,6 +199,7 @@
+   settings_t vid_set;
+   logic      vid_set_take;
+   logic      swap_done;
++  logic      video_bank;
+   logic      offer_captured_q;
+   logic      frame_pending_q;
+   logic      restore_take;
+@@ -358,7 +350,8 @@
+     .read_take     (vid_read_take),
+     .read_data     (vid_read_data),
+     .coefficients  (coefficients),
+-    .swap_done     (swap_done)
++    .swap_done     (swap_done),
++    .active_bank   (video_bank)
+   );
+ 
+   // pixel lanes
+@@ -402,6 +395,7 @@
+   logic                 fab_video_not_ready;
+   logic                 fab_video_error;
+   logic                 fab_plate_error;
++  logic                 fab_video_bank;
+ 
+   keyer_config_sync u_config_sync (
+     .fab_clk             (fab_clk),
+@@ -445,7 +439,9 @@
      .vid_read_take       (vid_read_take),
      .vid_read_data       (vid_read_data),
      .vid_video_error     (video_error),
 -    .vid_plate_error     (plate_error)
-+    .vid_plate_error     (plate_fault)
++    .vid_plate_error     (plate_fault),
++    .vid_active_bank     (video_bank),
++    .fab_video_bank      (fab_video_bank)
    );
  
    // register port
+@@ -485,7 +481,8 @@
+     .fab_read_abort      (fab_read_abort),
+     .fab_video_not_ready (fab_video_not_ready),
+     .fab_video_error     (fab_video_error),
+-    .fab_plate_error     (fab_plate_error)
++    .fab_plate_error     (fab_plate_error),
++    .fab_video_bank      (fab_video_bank)
+   );
+ 
+   // the flow stitches the scan chains
+diff -ruN a/rtl/keyer_ahb.sv b/rtl/keyer_ahb.sv
+--- a/rtl/keyer_ahb.sv	2026-12-27 15:19:06.590474361 +0000
++++ b/rtl/keyer_ahb.sv	2026-12-27 15:19:25.014993802 +0000
+@@ -36,7 +36,8 @@
+   input  logic           fab_read_abort,
+   input  logic           fab_video_not_ready,
+   input  logic           fab_video_error,
+-  input  logic           fab_plate_error
++  input  logic           fab_plate_error,
++  input  logic           fab_video_bank
+ );
+ 
+   localparam logic [12:0] MAX_ACTIVE_WIDTH = 13'(4096 / LANES);
+@@ -427,6 +428,9 @@
+   end
+ 
+   // fabric copy of the active bank
++  // between sets it takes the video's bank, which also brings it back after a
++  // fabric reset. it holds while the video domain is not ready, because a video
++  // reset clears the video's bank before the restore.
+   always_ff @(posedge fab_clk) begin
+     if (rst) begin
+       active_bank_q <= 1'b0;
+@@ -436,6 +440,8 @@
+       end else if (held_q.swap) begin
+         active_bank_q <= !active_bank_q;
+       end
++    end else if (fab_set_idle && !fab_video_not_ready) begin
++      active_bank_q <= fab_video_bank;
+     end
+   end
+ 
+diff -ruN a/rtl/keyer_config_sync.sv b/rtl/keyer_config_sync.sv
+--- a/rtl/keyer_config_sync.sv	2026-12-27 15:19:06.590783131 +0000
++++ b/rtl/keyer_config_sync.sv	2026-12-27 15:19:33.944043350 +0000
+@@ -42,7 +42,9 @@
+   input  logic           vid_read_take,
+   input  logic [31:0]    vid_read_data,
+   input  logic           vid_video_error,
+-  input  logic           vid_plate_error
++  input  logic           vid_plate_error,
++  input  logic           vid_active_bank,
++  output logic           fab_video_bank
+ );
+ 
+   // a video reset drops an acknowledge while the video side may still see the
+@@ -67,6 +69,29 @@
+     .q   (fab_video_not_ready)
+   );
+ 
++  // video's active bank
++  // one stage more than VIDEO_NOT_READY, so that the bank's fall at a video reset
++  // reaches the register port no earlier than the video's not-ready flag
++  logic fab_video_bank_sync;
++  logic fab_video_bank_q;
++
++  keyer_sync u_video_bank_sync (
++    .clk (fab_clk),
++    .rst (fab_rst),
++    .d   (vid_active_bank),
++    .q   (fab_video_bank_sync)
++  );
++
++  always_ff @(posedge fab_clk) begin
++    if (fab_rst) begin
++      fab_video_bank_q <= 1'b0;
++    end else begin
++      fab_video_bank_q <= fab_video_bank_sync;
++    end
++  end
++
++  assign fab_video_bank = fab_video_bank_q;
++
+   // settings, fabric side
+   logic       fab_set_request_q;
+   logic [2:0] fab_set_settle_q;
+diff -ruN a/rtl/keyer_flare_banks.sv b/rtl/keyer_flare_banks.sv
+--- a/rtl/keyer_flare_banks.sv	2026-12-27 15:19:06.590938342 +0000
++++ b/rtl/keyer_flare_banks.sv	2026-12-27 15:19:25.013615698 +0000
+@@ -27,7 +27,8 @@
+   output logic [31:0]      read_data,
+ 
+   output logic [LANES-1:0][191:0] coefficients,
+-  output logic             swap_done
++  output logic             swap_done,
++  output logic             active_bank
+ );
+ 
+   // frame settings, loaded as the start of frame enters stage 14
+@@ -116,6 +117,7 @@
+   end
+ 
+   assign swap_done = swap_done_q;
++  assign active_bank = active_q;
+ 
+   // coefficient accesses on the shadow bank
+   logic         write_pending_q;
 diff -ruN a/rtl/keyer_input.sv b/rtl/keyer_input.sv
---- a/rtl/keyer_input.sv	2026-12-26 13:42:24.338975270 +0000
-+++ b/rtl/keyer_input.sv	2026-12-26 13:51:47.566070939 +0000
+--- a/rtl/keyer_input.sv	2026-12-27 15:19:06.591114452 +0000
++++ b/rtl/keyer_input.sv	2026-12-27 15:19:06.595184995 +0000
 @@ -17,21 +17,19 @@
    input  logic                error_before,
    input  logic                error_after,
@@ -236,8 +371,8 @@ diff -ruN a/rtl/keyer_input.sv b/rtl/keyer_input.sv
    always_ff @(posedge clk) begin
      if (rst) begin
 diff -ruN a/rtl/keyer_plate_buffer.sv b/rtl/keyer_plate_buffer.sv
---- a/rtl/keyer_plate_buffer.sv	2026-12-26 13:42:24.339243973 +0000
-+++ b/rtl/keyer_plate_buffer.sv	2026-12-26 13:55:52.342696830 +0000
+--- a/rtl/keyer_plate_buffer.sv	2026-12-27 15:19:06.591467744 +0000
++++ b/rtl/keyer_plate_buffer.sv	2026-12-27 15:19:06.595399777 +0000
 @@ -15,21 +15,18 @@
    output logic                      plate_ready,
  

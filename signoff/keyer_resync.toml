@@ -114,10 +114,10 @@ reason = "four-phase request and acknowledge levels from fab_clk (synthesis merg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.u_set_acknowledge_sync.d_reg", "u_config_sync.u_write_acknowledge_sync.d_reg", "u_config_sync.u_read_acknowledge_sync.d_reg", "u_config_sync.u_video_error_request_sync.d_reg", "u_config_sync.u_plate_error_request_sync.d_reg", "u_config_sync.u_video_not_ready_sync.d_reg"]
-to = ["u_config_sync.u_set_acknowledge_sync.stage1_q_reg", "u_config_sync.u_write_acknowledge_sync.stage1_q_reg", "u_config_sync.u_read_acknowledge_sync.stage1_q_reg", "u_config_sync.u_video_error_request_sync.stage1_q_reg", "u_config_sync.u_plate_error_request_sync.stage1_q_reg", "u_config_sync.u_video_not_ready_sync.stage1_q_reg"]
+from = ["u_config_sync.u_set_acknowledge_sync.d_reg", "u_config_sync.u_write_acknowledge_sync.d_reg", "u_config_sync.u_read_acknowledge_sync.d_reg", "u_config_sync.u_video_error_request_sync.d_reg", "u_config_sync.u_plate_error_request_sync.d_reg", "u_config_sync.u_video_not_ready_sync.d_reg", "u_config_sync.u_video_bank_sync.d_reg"]
+to = ["u_config_sync.u_set_acknowledge_sync.stage1_q_reg", "u_config_sync.u_write_acknowledge_sync.stage1_q_reg", "u_config_sync.u_read_acknowledge_sync.stage1_q_reg", "u_config_sync.u_video_error_request_sync.stage1_q_reg", "u_config_sync.u_plate_error_request_sync.stage1_q_reg", "u_config_sync.u_video_not_ready_sync.stage1_q_reg", "u_config_sync.u_video_bank_sync.stage1_q_reg"]
 gated_by = ["fab_rst_n"]
-reason = "four-phase levels and the video-not-ready status from vid_clk, each through a two-stage keyer_sync that the fabric reset clears"
+reason = "four-phase levels, the video-not-ready status and the video's active bank from vid_clk, each through a two-stage keyer_sync that the fabric reset clears"
 
 [[crossing]]
 scheme = "qualified"

@@ -108,7 +108,7 @@ FINAL = $(FLOW_BUILD)/eco/results
 SIGNOFF_CORES ?= 6
 SIGNOFF_OUT := $(KEYER_ROOT)/build/signoff
 
-.PHONY: test test-kit signoff-function floorplan-check early ci signoff
+.PHONY: test test-kit signoff-function signoff-functions floorplan-check early ci signoff
 
 # the kit-update script stops on each bad kit view or replacement row of tests/faults
 test-kit:
@@ -130,7 +130,12 @@ floorplan-check: place
 early: place
 	signoff run signoff/keyer.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
-ci: test test-kit signoff-function place place-check test-place-check test-floorplan floorplan-check early
+# the release 1.0 and 1.1 function runs side by side, SIGNOFF_CORES threads each. Each
+# run's lines are printed together when it ends, so that the two reports stay apart.
+signoff-functions:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-function signoff-function-resync
+
+ci: test test-kit resync-model signoff-functions place place-check test-place-check test-floorplan floorplan-check early
 
 # the whole sign-off: every check of the command in the three configurations (release 1.0
 # frozen, its kit-update ECO, and release 1.1), then the project's own checks and their fault

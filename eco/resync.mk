@@ -3,7 +3,7 @@
 RESYNC_SOURCES := $(KEYER_ROOT)/build/resync/src
 RESYNC_PATCHES := $(sort $(wildcard $(KEYER_ROOT)/eco/*.patch))
 
-.PHONY: resync-sources resync-model resync-bench
+.PHONY: resync-sources resync-model resync-bench signoff-function-resync
 
 # patch stops on any hunk that does not apply exactly. The copy is laid out in a
 # scratch folder and synchronized by content, so that a file whose content did not
@@ -25,3 +25,7 @@ resync-model: resync-sources
 
 resync-bench: resync-sources
 	BENCH_BUILD=$(KEYER_ROOT)/build/resync/bench $(RESYNC_SOURCES)/tb/run_bench.sh
+
+# the design and bench checks read the corner Liberty, which for 1.1 is the updated kit's
+signoff-function-resync: resync-sources kit
+	signoff run signoff/keyer_resync.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function_resync

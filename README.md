@@ -163,10 +163,25 @@ Icarus Verilog 13, KLayout and Python 3.11 with pytest.
 
     make ci
 
-runs what CI runs: the model's tests, the kit-update script's fault cases,
-`signoff run signoff/keyer.toml --only
+runs what CI runs on both releases, and fails when any part fails. For
+release 1.0 it runs the model's tests, `signoff run signoff/keyer.toml --only
 lock,design,bench,mutants,coverage`, the flow through placement, the
-floorplan check of the placed database and `signoff run --early` on it.
+floorplan check of the placed database and `signoff run --early` on it. For
+release 1.1 it applies the patches of eco/ to a copy of the sources (`make
+resync-sources`, which stops at the first hunk that does not apply), runs the
+1.1 model's tests (`make resync-model`) and `signoff run
+signoff/keyer_resync.toml --only lock,design,bench,mutants,coverage` (`make
+signoff-function-resync`). That run reads the updated kit's Liberty, so `make
+kit` runs first. `make test-kit` runs the fault cases of the script that
+writes the updated kit, which the kit-update database and release 1.1 both
+use. The two function runs go side by side on
+`SIGNOFF_CORES` threads each (6 by default), and each prints its report when
+it ends.
+
+A CI run takes more than the aim of 20 minutes: the last CI run before the
+1.1 parts were added took 2041 s, and the 1.1 patches and model tests add
+about 80 s. The 1.1 function run took 113 s on six cores, after 31 s for
+`make kit`, beside the 1.0 function run (151 s).
 
     make signoff
 

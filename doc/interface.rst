@@ -129,25 +129,33 @@ A swap always moves the video to the bank that it does not read, which the
 register port writes. ACTIVE_BANK and the restore follow the bank that the
 video reads, also after a fabric reset. After a fabric reset alone the
 registers and CONTROL read their defaults, while the video keeps its applied
-settings and bank until software requests an update. ACTIVE_BANK reads 0 for
-at most the first four fab_clk cycles after the release and then the bank
-that the video reads. While the video domain is in reset or waits for its
-restore, ACTIVE_BANK keeps the bank that the video read before its reset. A
-later video reset then restores the defaults and the bank that
-the video read before it. A fabric reset that ends while the video domain is
-in reset or waits for its restore counts as a reset of both domains, whose
-restore brings bank 0. In release 1.0 a fabric reset sets the register port's
-copy of the bank to 0 and each acknowledged swap toggles it, so after a fabric
-reset while the video reads bank 1, ACTIVE_BANK names the other bank and a
-later restore puts the video on that bank.
+settings and bank until software requests an update. A STATUS read whose
+address phase lies in one of the first four fab_clk cycles after the release
+may give ACTIVE_BANK 0, and from the fifth cycle on it gives the bank that the
+video reads. While the video domain is in reset or waits for its restore, and
+until the restore has ended, ACTIVE_BANK keeps the bank that the video read
+before its reset. A later video reset then restores the defaults and that
+bank.
+
+A video reset begins at the first vid_clk edge at which ``vid_rst_n`` is low,
+and a fabric reset is released at the first fab_clk edge at which
+``fab_rst_n`` is high. A video reset that begins one fab_clk cycle or more
+before that release, and whose restore has not ended by then, forms a reset
+of both domains with the fabric reset, and its restore brings bank 0. One
+that begins less than one cycle before the release or at most two cycles
+after it may restore either bank.
+
+In release 1.0 a fabric reset sets the register port's copy of the bank to 0
+and each acknowledged swap toggles it, so after a fabric reset while the video
+reads bank 1, ACTIVE_BANK names the other bank and a later restore puts the
+video on that bank.
 
 A coefficient row of region ``r`` has eight words. Word ``w`` (0 to 5) holds
 element ``2 w`` in bits 15:0 and element ``2 w + 1`` in bits 31:16, in the
 element order of the specification's Memories section. Words 6 and 7 read 0
-and ignore writes. A write to words 0 to 4 goes into a staging row. The staging row has no
-reset. A write
-to word 5 completes the staging row and commits it to region ``r`` of the
-shadow bank. A write to words 0 to 4 waits only while a commit is in flight,
+and ignore writes. A write to words 0 to 4 goes into a staging row. The
+staging row has no reset. A write to word 5 completes the staging row and
+commits it to region ``r`` of the shadow bank. A write to words 0 to 4 waits only while a commit is in flight,
 and a write to word 5 waits until the channel is idle. The commit is posted:
 it is answered OKAY at once, and a video reset that follows can still lose it.
 A read returns the word stored in the shadow bank. Words 6 and 7 answer a read

@@ -92,7 +92,7 @@ passed all 12 runs on the synthesized patched netlist (``files.synth``) in
 228 s and failed the final netlist's item, since the 1.1 database does not
 exist yet.
 
-The three survivors are those of release 1.0, in modules that the patch does
+The three survivors are those of release 1.0, on lines that the patch does
 not touch (``runs/mutant_baseline.rst``). A second draw (``--seed 2``), run
 while the bench was written, gave 29 of 30 and 15 of 20 after two more tests.
 Its six control survivors lie in unchanged modules and hang on exact AHB
@@ -434,3 +434,76 @@ reads the kit-update database through a copy (``start.odb``) and writes only
 under ``build/flow/resync``. ``signoff run --release`` passed on both 1.0
 databases from the 1.1 tree (``runs/signoff_release_1_1.txt``): ``SIGNOFF
 PASS keyer``, 31 passed, and ``SIGNOFF PASS keyer-update``, 32 passed.
+
+Active bank after a fabric reset
+--------------------------------
+
+The register port kept its own copy of the active flare bank. A fabric reset
+set it to 0 while the video kept reading its bank, and every acknowledged swap
+toggled it. After a fabric reset while the video read bank 1, ACTIVE_BANK named
+the other bank, and the next restore sent that bank to the video, which then
+read rows that software had replaced or never swapped in. Release 1.0 and the
+1.1 RTL of the database of commit d97b372 have this fault.
+
+The fix is part of ``eco/rtl.patch``. ``keyer_flare_banks`` gives its active
+bank as an output, ``keyer_config_sync`` brings it to fab_clk through a
+``keyer_sync`` and one more flop, and ``keyer_ahb`` loads it into its copy
+whenever the settings channel is idle and the video domain is ready. The
+extra flop makes the bank's fall at a video reset reach the port no earlier
+than the video's not-ready level, so the copy holds through a video reset and
+the restore sends the bank from before it. At an acknowledge the copy still
+takes the restored bank or toggles on a swap. Synthesis of the patched RTL
+names the new crossing ``u_config_sync.u_video_bank_sync.d_reg`` to
+``stage1_q_reg``, which ``signoff/keyer_resync.toml`` lists with the other
+vid_clk to fab_clk synchronizers.
+
+The two cases of the fault report run at the end of ``test=fabric_reset``
+(the bench keeps its twelve runs) and alone as ``test=bank_reset``. The
+bench's reference of the port follows the video's bank as the interface now
+states it.
+
+.. table:: The 1.1 bench before and after the fix (LANES = 2)
+
+   ========================= ============================ ==================
+   run                       unmended 1.1 RTL             mended 1.1 RTL
+   ========================= ============================ ==================
+   ``test=bank_reset``       fail, 533 errors             pass
+   ``test=fabric_reset``     fail, 246 errors             pass
+   ``test=reset_min``        fail, 1 error                pass
+   other nine runs           pass                         pass
+   mutant without the        -                            fabric_reset and
+   not-ready term                                         bank_reset fail
+   ========================= ============================ ==================
+
+Typical lines on the unmended RTL:
+
+.. code-block:: text
+
+   case 1 step 6, after the acknowledge: STATUS reads 00000004, ACTIVE_BANK 1, expected 0
+   case 2 step 6: 304 of 304 output pixels show rows other than 100 of bank 1 (last seen 700)
+   case 2 step 7: 304 of 304 output pixels show rows other than 700 of bank 0 (last seen 100)
+
+Sweeps of 24 seeds of ``fabric_reset``, ``reset_min`` and ``bank_reset`` pass
+on the mended RTL. ``bank_reset`` also passes at LANES = 1 and fails there on
+the unmended RTL. Cycles 1 to 4 after a fabric reset's release read
+ACTIVE_BANK 0 and cycle 5 reads the video's bank on every seed. A probe of
+2,760 trials over 72 clock phases, not kept in the bench, put the change-over
+between a restore of bank 0 and of the video's bank at a video reset that
+begins 0.4 fab_clk cycles after the release. The 1.1 model keeps the bank
+across a fabric reset already, and now restores the defaults after a fabric
+reset alone; its test runs both cases at LANES 1 and 2 (249 passed).
+``signoff run signoff/keyer_resync.toml --only
+lock,design,bench,mutants,coverage`` passed on the mended sources (commit
+616d760, 132 s at -j 6): 28 of 30 and 19 of 20 mutants, 99.7% of lines and 98.7% of
+branches.
+
+Found while the cases ran and not fixed: the bench predicts the flare region
+from the transfer index, which is the pair index only with LANES = 2, so with
+LANES = 1 every stream run fails on the region (``bank_reset`` passes there
+because all its rows are alike). The bench would also model wrongly a swap
+captured before a fabric reset and applied after a new swap request; no run
+makes that case.
+
+The 1.1 database has not been built again with the fix; ``make resync`` and
+the 1.1 sign-off have to run on it.
+

@@ -37,20 +37,28 @@ of release 1.0, and so are its figures. Both configurations pass from a build
 folder that held no hand-off views (*Clean rebuild*, "Clean checkout and make
 signoff"). Release 1.0.1 is the commit that first carries this paragraph.
 
-**Release 1.1 (signed off, not yet declared).** Resynchronization no longer
-stops the streams for good (*Illampu-KEY specification*, "Resynchronization in
-release 1.1"; DR-19 to DR-23). The RTL, model and testbench changes are
-patches in eco/ that make applies to a copy under build/resync, and rtl/ stays
-at release 1.0. The functional ECO of the kit-update database (`make resync`)
-builds the 1.1 database: 394 cells added and 430 removed by the patch, two
-timing rounds and the cut keep-out stage. It passes `signoff run
-signoff/keyer_resync.toml`: `SIGNOFF PASS keyer-resync`, 30 checks passed
-(recorded run on the database that commit d97b372 builds,
-`runs/signoff_resync.txt`, row `keyer-resync` of `runs/signoff.csv`). Its
+**Release 1.1 (not signed off on its current RTL, not declared).**
+Resynchronization no longer stops the streams for good (*Illampu-KEY
+specification*, "Resynchronization in release 1.1"; DR-19 to DR-23), and the
+register port's copy of the active flare bank follows the bank that the video
+reads, also after a fabric reset (*Illampu-KEY interface*, Register map). The
+RTL, model and testbench changes are patches in eco/ that make applies to a
+copy under build/resync, and rtl/ stays at release 1.0. The 1.1 sources with
+the bank fix pass the 1.1 model's tests and `signoff run
+signoff/keyer_resync.toml --only lock,design,bench,mutants,coverage`, which CI
+runs. The functional ECO of the kit-update database (`make resync`) has not
+yet been run on them, so no database carries the bank fix. The 1.1 database
+that commit d97b372 builds, made before the fix and still with the bank
+fault, had passed `signoff run signoff/keyer_resync.toml`: `SIGNOFF PASS
+keyer-resync`, 30 checks passed (394 cells added and 430 removed by the
+patch, two timing rounds and the cut keep-out stage; `runs/signoff_resync.txt`,
+row `keyer-resync` of `runs/signoff.csv`). Its
 hand-off views are in `views/resync/` and give the same pins as the
 kit-update views. `signoff run --release` passes again on both release 1.0
-databases on the 1.1 tree (`runs/signoff_release_1_1.txt`), and the 1.1 tree
-leaves their stage hashes unchanged, so `make signoff` rebuilds neither.
+databases on the 1.1 tree (`runs/signoff_release_1_1.txt`). The comment fix in
+`flow/settings/synth.mk` (commit 13c571a) changes the hash of the synthesis
+stage, so `make signoff` builds both 1.0 databases again, from the same
+scripts and settings.
 `signoff run signoff/keyer_resync.toml --release` passes on the 1.1 database:
 `SIGNOFF PASS keyer-resync`, 31 passed (`runs/signoff_release_resync.txt`).
 Not done yet for 1.1: eight of the ten further DRC draws that release 1.0 had
@@ -70,9 +78,11 @@ kit-update ECO database of commit e33fd2a at the updated kit's raised wire
 capacitance (recorded and release runs on that commit). The picture above is
 drawn by `flow/route_image.tcl` from the ECO database of commit e33fd2a and
 scaled by `make update-route-report`. Release 1.1 figures come from the
-recorded sign-off run on the database that commit d97b372 builds.
+recorded sign-off run on the database that commit d97b372 builds, before the
+bank fix, except coverage and mutants, which are those of the current 1.1
+sources.
 
-| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | release 1.1 (database d97b372) | run |
+| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | release 1.1 before the bank fix (database d97b372) | run |
 |---|---|---|---|---|---|
 | throughput | 2.0 Gpixel/s | 2.0 | 2.0 | 2.0 | `signoff run`, bench `test=workload` |
 | latency | at most 27 vid_clk cycles | 22 | 22 | 22 | `signoff run`, bench `test=workload` |
@@ -120,15 +130,26 @@ Open or limited, each written down in the run records:
   (ECO, and release 1.1) of 22,211 compare points in the release runs, the
   lane ratio products; the rest is proved.
 - Timing through the SRAM macros uses their typical-only views.
+- The active-bank fault after a fabric reset (*Resynchronization ECO*,
+  "Active bank after a fabric reset") is in every database built so far: the
+  frozen and kit-update databases of release 1.0 and the 1.1 database of
+  commit d97b372. Only the 1.1 sources carry the fix; its database and
+  sign-off are still to be run (`make signoff-resync`).
+- The testbench predicts the flare region from the transfer index, which is
+  the pair index only with LANES = 2, so with LANES = 1 its stream runs fail
+  on the region. Every sign-off run and the delivered block use LANES = 2.
+  The bench also has no run in which a swap captured before a fabric reset is
+  applied after a new swap request, and would model that case wrongly.
 - In the release 1.0 and 1.0.1 databases, resynchronization can stop both
   streams for good after a stray video start-of-frame, a video frame with
   missing lines or a short plate line, with a plate source a line ahead of the
   video (*Illampu-KEY design review*, DR-14 and DR-15). These stay as the 1.0
   model's two strict expected failures; release 1.1 fixes them.
-- Release 1.1 is signed off but not declared: of the ten further DRC draws
-  of its database (`make -j 4 drc-coverage-resync`) only seeds 1 and 2 have
-  run (both passed), besides the sign-off's own sample of 103 windows. Its setup
-  slack is +2.1 ps at SS, on the patched enable path of the frame-set clock
+- Release 1.1 is not declared. Besides the database of the bank fix, the ten
+  further DRC draws of its database (`make -j 4 drc-coverage-resync`) are
+  still to run; on the database of commit d97b372 only seeds 1 and 2 ran (both
+  passed), besides the sign-off's own sample of 103 windows. That database's
+  setup slack is +2.1 ps at SS, on the patched enable path of the frame-set clock
   gate (`u_plate_input.position_q[4]_reg` to `u_frame_set_gate.u_icg_part21/ENA`).
   `signoff/keyer_resync.toml` lists no `[[fault]]` case, so its `faults`
   check does not apply (the kit-update configuration has one).

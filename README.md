@@ -199,10 +199,11 @@ use. The two function runs go side by side on
 `SIGNOFF_CORES` threads each (6 by default), and each prints its report when
 it ends.
 
-A CI run takes more than the aim of 20 minutes: the last CI run before the
-1.1 parts were added took 2041 s, and the 1.1 patches and model tests add
-about 80 s. The 1.1 function run took 113 s on six cores, after 31 s for
-`make kit`, beside the 1.0 function run (151 s).
+A CI run takes more than the aim of 20 minutes. `.ci/run` from a clean clone
+of commit 78e037f with an empty HOME passed in 32 min 17 s on 7 cores beside
+a flow run; most of it is the flow through placement. The 1.1 function run
+took 113 s on six cores, after 31 s for `make kit`, beside the 1.0 function
+run (151 s).
 
     make signoff
 

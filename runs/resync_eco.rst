@@ -504,6 +504,11 @@ because all its rows are alike). The bench would also model wrongly a swap
 captured before a fabric reset and applied after a new swap request; no run
 makes that case.
 
+``signoff run signoff/keyer_resync.toml --only gatesim`` (its own
+``--out``) passed all 12 runs on the synthesized netlist of the mended RTL
+(``files.synth``, 7,042 flops) in 142 s and failed the final netlist's item,
+since no database carries the fix.
+
 The 1.1 database has not been built again with the fix; ``make resync`` and
 the 1.1 sign-off have to run on it.
 

@@ -156,3 +156,25 @@ together, the two halves are what ``make signoff`` runs, started on a build
 folder that held both databases and no hand-off views. They were run as two
 commands, because the frozen half could start while the ECO was still being
 rebuilt. ``make signoff`` itself, as one command, was not run from this state.
+
+Rebuild after the synthesis comment fix
+---------------------------------------
+
+Commit 13c571a corrects a comment in ``flow/settings/synth.mk``. The stage
+hashes read the whole file, so the synthesis hash changed and every stage of
+both release 1.0 databases runs again on this tree. The build folder was
+empty on this machine, and the frozen database was rebuilt from the files of
+commit 13c571a at the flow's 8 threads in 1 h 57 min.
+
+.. table:: Frozen database rebuilt on the tree of commit d3c590f
+
+   ======================================= ===============================================
+   check                                   result
+   ======================================= ===============================================
+   ``make handoff-frozen``, then ``cmp``   LEF and SS/TT/FF Liberty byte-identical to
+   with ``views/frozen/``                  the committed views
+   ``signoff run signoff/keyer.toml``      ``SIGNOFF PASS keyer: 31 passed``; setup
+                                           +17.2 ps, hold +8.9 ps, 71.68 mW, 0 routing violations
+                                           (``runs/signoff_frozen_rebuild.txt``);
+                                           ``record`` 19 of 19 within 2% of the row
+   ======================================= ===============================================

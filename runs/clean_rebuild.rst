@@ -177,4 +177,10 @@ commit 13c571a at the flow's 8 threads in 1 h 57 min.
                                            +17.2 ps, hold +8.9 ps, 71.68 mW, 0 routing violations
                                            (``runs/signoff_frozen_rebuild.txt``);
                                            ``record`` 19 of 19 within 2% of the row
+   ``make own-checks-frozen``              scan shift, four-state, clock tree SS and FF,
+                                           SLVT share, utilization, exception census:
+                                           all PASS
+   ``make check-faults-frozen``            every clean input passes and every bad input
+                                           is caught (clock tree: insertion 413.5 ps,
+                                           skew 200.9 ps, as before)
    ======================================= ===============================================

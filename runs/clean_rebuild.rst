@@ -164,7 +164,11 @@ Commit 13c571a corrects a comment in ``flow/settings/synth.mk``. The stage
 hashes read the whole file, so the synthesis hash changed and every stage of
 both release 1.0 databases runs again on this tree. The build folder was
 empty on this machine, and the frozen database was rebuilt from the files of
-commit 13c571a at the flow's 8 threads in 1 h 57 min.
+commit 13c571a at the flow's 8 threads in 1 h 57 min, then the kit-update ECO
+in 2 h 6 min (its first timing round met DRT-1231 and ran again with the pin
+by itself, as before). ``make handoff-update`` then gave the LEF and SS/TT/FF
+Liberty of ``views/update/`` byte for byte, and the generated ``[frozen]``
+table equals ``signoff/keyer_update_frozen.toml``.
 
 .. table:: Frozen database rebuilt on the tree of commit d3c590f
 

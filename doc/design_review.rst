@@ -119,7 +119,7 @@ windows; the further DRC draws of that database have not run.
 The stage hashes read whole files, comments included. The comment fix of
 ``flow/settings/synth.mk`` in commit 13c571a therefore changes the synthesis
 hash, and ``make signoff`` builds both release 1.0 databases again on the 1.1
-tree, the cover of DR-21. The rebuild on that tree gave the committed
+tree. For DR-21 that rebuild was checked instead: it gave the committed
 hand-off views of both databases byte for byte and the committed ``[frozen]``
 table of the kit-update ECO, and ``signoff run signoff/keyer.toml`` passed
 on the rebuilt frozen database (*Clean rebuild*, "Rebuild after the

@@ -188,3 +188,8 @@ table equals ``signoff/keyer_update_frozen.toml``.
                                            is caught (clock tree: insertion 413.5 ps,
                                            skew 200.9 ps, as before)
    ======================================= ===============================================
+
+``signoff run signoff/keyer_update.toml`` on the rebuilt kit-update database
+(tree of commit ec74a31) ended ``SIGNOFF PASS keyer-update: 32 passed`` with
+the recorded figures: setup +10.2 ps, hold +15.5 ps, 72.69 mW, ``record`` 19
+of 19 (``runs/signoff_update_rebuild.txt``).

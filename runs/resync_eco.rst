@@ -509,6 +509,34 @@ makes that case.
 (``files.synth``, 7,042 flops) in 142 s and failed the final netlist's item,
 since no database carries the fix.
 
-The 1.1 database has not been built again with the fix; ``make resync`` and
-the 1.1 sign-off have to run on it.
+``make resync`` then started on the kit-update database rebuilt on this tree
+(*Clean rebuild*). Its patch stage with the fix, on commit ec74a31:
+
+.. table:: Patch of the 1.1 database with the bank fix, by unit
+
+   ================ ======= =======
+   unit             added   removed
+   ================ ======= =======
+   keyer            94      142
+   u_ahb            9       3
+   u_config_sync    10      16
+   u_frame_set_gate 2       9
+   u_plate_buffer   205     228
+   u_plate_input    91      0
+   u_video_input    32      37
+   total            443     435
+   ================ ======= =======
+
+That is 878 cells added or removed, 1.06% of the start database's 82,835
+(the patch before the fix added 394). The fix's own registers are the three
+fab_clk flops of the bank synchronizer, on the scan chain of fab_clk beside
+``fab_write_row[40]_reg``; the video's bank flop is the start database's
+``u_flare_banks.active_q_reg``, paired by function and renamed to the
+synthesized name, one of 39 renamed registers. 652 nets were routed again
+for their pins and 129 for wires over changed cells (130 of them with guides
+from their old wires); the detailed route's markers were 1,157, 118, 48 and 0
+after four passes. The patched netlist equals the synthesized 1.1 RTL (7,042
+registers, 0 differences). The two timing rounds, the cut keep-out stage,
+the final stage and the 1.1 sign-off had not run when this was written, so
+no database carries the fix yet.
 

@@ -59,6 +59,9 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    resync sign-off      d97b372        sign-off       +2.1      0        +15.4     -        SIGNOFF PASS       9,258 + 16,660 (final)
    release, 1.1         d97b372        sign-off       +2.1      0        +15.4     -        SIGNOFF PASS       9,258 + 16,660 (final)
    1.1: DRC seeds 1, 2  d97b372        sign-off drc   -         -        -         -        pass (both)        -
+   frozen rebuild       d3c590f        sign-off       +17.2     0        +8.9      -        SIGNOFF PASS       9,058 + 16,660 (final)
+   update rebuild       ec74a31        sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
+   bank fix patch       ec74a31        patch route    -         -        -         -        0 after 4 passes   -
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
@@ -73,7 +76,10 @@ repairs, since its wires are extracted only by the final stage, whose
 timing is the ``resync sign-off`` row's; runs 5 and 6 ran on edits of ``flow/resync/common.tcl``
 that commit d13a725 completes; the second ran on commit f955c16 with the scan-enable
 and padding fixes of commit b3ddc43 not yet committed, and the first three
-were stopped by hand). The two ``b3ddc43`` release rows are ``signoff run
+were stopped by hand). The two rebuild rows are the release 1.0 databases built again after
+the synthesis hash changed (*Clean rebuild*, ``runs/signoff_frozen_rebuild.txt``,
+``runs/signoff_update_rebuild.txt``), and the ``bank fix patch`` row is the
+patch stage of ``make resync`` with the active-bank fix. The two ``b3ddc43`` release rows are ``signoff run
 --release`` on the rebuilt 1.0 databases from a tree whose sign-off inputs
 equal that commit's (``runs/signoff_release_1_1.txt``). ``runs/signoff.csv`` is written by ``signoff run --record``
 (rows ``keyer``, ``keyer-update`` and ``keyer-resync``); ``runs/signoff_resync.txt``

@@ -46,8 +46,11 @@ RTL, model and testbench changes are patches in eco/ that make applies to a
 copy under build/resync, and rtl/ stays at release 1.0. The 1.1 sources with
 the bank fix pass the 1.1 model's tests and `signoff run
 signoff/keyer_resync.toml --only lock,design,bench,mutants,coverage`, which CI
-runs. The functional ECO of the kit-update database (`make resync`) has not
-yet been run on them, so no database carries the bank fix. The 1.1 database
+runs. The functional ECO of the kit-update database (`make resync`) has run
+on them up to its patch stage (443 cells added and 435 removed, a clean
+route, a patched netlist equal to the synthesized 1.1 RTL; *Resynchronization
+ECO*). Its timing rounds, final stage and sign-off are still to run, so no
+database carries the bank fix. The 1.1 database
 that commit d97b372 builds, made before the fix and still with the bank
 fault, had passed `signoff run signoff/keyer_resync.toml`: `SIGNOFF PASS
 keyer-resync`, 30 checks passed (394 cells added and 430 removed by the
@@ -58,7 +61,9 @@ kit-update views. `signoff run --release` passes again on both release 1.0
 databases on the 1.1 tree (`runs/signoff_release_1_1.txt`). The comment fix in
 `flow/settings/synth.mk` (commit 13c571a) changes the hash of the synthesis
 stage, so `make signoff` builds both 1.0 databases again, from the same
-scripts and settings.
+scripts and settings. Rebuilt on this tree, both gave their committed views
+byte for byte and passed sign-off with the recorded figures (*Clean
+rebuild*).
 `signoff run signoff/keyer_resync.toml --release` passes on the 1.1 database:
 `SIGNOFF PASS keyer-resync`, 31 passed (`runs/signoff_release_resync.txt`).
 Not done yet for 1.1: eight of the ten further DRC draws that release 1.0 had

@@ -192,4 +192,7 @@ table equals ``signoff/keyer_update_frozen.toml``.
 ``signoff run signoff/keyer_update.toml`` on the rebuilt kit-update database
 (tree of commit ec74a31) ended ``SIGNOFF PASS keyer-update: 32 passed`` with
 the recorded figures: setup +10.2 ps, hold +15.5 ps, 72.69 mW, ``record`` 19
-of 19 (``runs/signoff_update_rebuild.txt``).
+of 19 (``runs/signoff_update_rebuild.txt``). ``make own-checks-update`` and
+``make check-faults-update`` passed on it: every own check passes, every clean
+input passes and every bad input is caught (clock tree: insertion 417.3 ps,
+skew 192.5 ps, as before).

@@ -536,7 +536,17 @@ synthesized name, one of 39 renamed registers. 652 nets were routed again
 for their pins and 129 for wires over changed cells (130 of them with guides
 from their old wires); the detailed route's markers were 1,157, 118, 48 and 0
 after four passes. The patched netlist equals the synthesized 1.1 RTL (7,042
-registers, 0 differences). The two timing rounds, the cut keep-out stage,
-the final stage and the 1.1 sign-off had not run when this was written, so
-no database carries the fix yet.
+registers, 0 differences).
+
+Timing round 1 read the patched database from its extracted wires at -459.7
+ps of setup (TNS -12,368.7 ps), on the enable of the frame-set clock gate
+(``u_frame_set_gate.u_icg_part23/ENA``) as in the run before the fix, and
+-275.5 ps at ``u_config_sync.u_set_acknowledge_sync.d_reg/D``; hold +8.1 ps,
+51 slew and 1 capacitance misses. After its repairs the resizer's estimate,
+with the new nets unwired, was +10.2 ps of setup and +15.2 ps of hold, with
+no slew or capacitance miss. Its route took 53 nets for their pins and 57
+for wires over 32 changed cells, and ended with 0 markers after four passes
+(341, 29, 37, 0). Round 2, the cut keep-out stage, the final stage and the
+1.1 sign-off had not run when this was written, so no database carries the
+fix yet.
 

@@ -549,7 +549,9 @@ for wires over 32 changed cells, and ended with 0 markers after four passes
 (341, 29, 37, 0). Round 2 read round 1's routed database from its extracted
 wires at -73.5 ps of setup (TNS -580.5 ps, 16 endpoints, all on the enables
 of ``u_frame_set_gate``; -80.8 ps before the fix) and +15.1 ps of hold, and
-its repairs gave an estimate of +10.2 ps and +15.1 ps. Its route, the cut
-keep-out stage, the final stage and the 1.1 sign-off had not run when this
-was written, so no database carries the fix yet.
+its repairs gave an estimate of +10.2 ps and +15.1 ps. Its route took 22
+nets for their pins and 6 for wires over 8 changed cells, and ended with 0
+markers after four passes (105, 27, 6, 0). The cut keep-out stage, the final
+stage and the 1.1 sign-off had not run when this was written, so no database
+carries the fix yet.
 

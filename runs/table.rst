@@ -63,6 +63,7 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    update rebuild       ec74a31        sign-off       +10.2     0        +15.5     -        SIGNOFF PASS       9,260 + 16,660 (final)
    bank fix patch       ec74a31        patch route    -         -        -         -        0 after 4 passes   -
    bank fix round 1     ec74a31        detailed route -73.5     -580.5   +15.1     -        0 after 4 passes   -
+   bank fix round 2     ec74a31        detailed route +10.2 est 0 est    +15.1 est -        0 after 4 passes   -
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
@@ -80,8 +81,8 @@ and padding fixes of commit b3ddc43 not yet committed, and the first three
 were stopped by hand). The two rebuild rows are the release 1.0 databases built again after
 the synthesis hash changed (*Clean rebuild*, ``runs/signoff_frozen_rebuild.txt``,
 ``runs/signoff_update_rebuild.txt``), and the ``bank fix patch`` row is the
-patch stage of ``make resync`` with the active-bank fix, and ``bank fix round 1`` its
-first timing round, read as the ``resync round 1`` row. The two ``b3ddc43`` release rows are ``signoff run
+patch stage of ``make resync`` with the active-bank fix, and the ``bank fix round``
+rows its timing rounds, read as the ``resync round`` rows. The two ``b3ddc43`` release rows are ``signoff run
 --release`` on the rebuilt 1.0 databases from a tree whose sign-off inputs
 equal that commit's (``runs/signoff_release_1_1.txt``). ``runs/signoff.csv`` is written by ``signoff run --record``
 (rows ``keyer``, ``keyer-update`` and ``keyer-resync``); ``runs/signoff_resync.txt``

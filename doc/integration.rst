@@ -725,17 +725,19 @@ What release 1.1 changes
 ------------------------
 
 Release 1.1 changes the resynchronization of the streams (*Illampu-KEY
-interface*, Release 1.1). It keeps the ports, their names, widths,
-directions and clocks, the registers, the STATUS bits, the crossings, the
-throughput and the latency of 22 clocks of release 1.0, and it is built as a
-functional ECO of the kit-update ECO database, so the outline, the macros and
-the pins stay where they are; sign-off's ``frozen`` check holds them against
-that database, and ``make handoff-resync`` compares the 1.1 abstract and
+interface*, Release 1.1) and the register port's view of the active flare
+bank after a fabric reset (*Illampu-KEY interface*, Register map). It keeps
+the ports, their names, widths, directions and clocks, the registers, the
+STATUS bits, the throughput and the latency of 22 clocks of release 1.0, and
+the crossings, with one synchronizer more from ``vid_clk`` to ``fab_clk``
+for the active bank. It is built as a functional ECO of the kit-update ECO
+database, so the outline, the macros and the pins stay where they are;
+sign-off's ``frozen`` check holds them against that database, and ``make handoff-resync`` compares the 1.1 abstract and
 timing models with the kit-update ones pin by pin, as ``make handoff`` does
 for the two 1.0 databases. ``make handoff-resync`` writes its views to
 ``build/handoff/resync/`` and ``make handoff-views-resync`` keeps them in
 ``views/resync/``. Both have run on the 1.1 database that ``make resync``
-built from commit d97b372 (run record *Resynchronization ECO*): the 1.1 views
+built from commit 6a57875 (run record *Resynchronization ECO*): the 1.1 views
 give the same 351 signal pins, 2 supply pins and 353 model pins a corner as
 the kit-update views, in name, direction, edge, order and shape.
 
@@ -745,8 +747,8 @@ The clock-to-output of ``in_ready``, whose logic the patch changed, from
 .. code-block:: text
 
                    kit-update views    1.1 views
-   SS rise / fall   262.96 / 264.32    263.43 / 264.25
-   FF rise / fall   147.62 / 148.32    147.68 / 148.71
+   SS rise / fall   262.96 / 264.32    261.77 / 262.70
+   FF rise / fall   147.62 / 148.32    146.79 / 147.76
 
 What the chip sees differently:
 
@@ -764,18 +766,25 @@ What the chip sees differently:
   and a resynchronization; at a third of the rate it does not (*Illampu-KEY
   specification*, Waiting for a plate line). Software that treats
   ``PLATE_ERROR`` as a marker error need not change.
-- The scan chains of ``vid_clk`` change in length, two also in polarity: the
-  patch removes 15 registers and adds 15, each new one stitched after the
-  nearest register of its clock. ``checks/scan_shift/run.py`` on the 1.1
-  netlist (database of commit d97b372) traced 7,036 scan flops in 16 chains
+- After a fabric reset, ACTIVE_BANK and the bank that a restore brings back
+  follow the bank that the video reads, so a swap still moves the video to
+  the bank that software has just written. A STATUS read in the first four
+  ``fab_clk`` cycles after the fabric reset's release may give ACTIVE_BANK 0.
+  In release 1.0, after a fabric reset while the video reads bank 1,
+  ACTIVE_BANK names the other bank and the next restore puts the video on
+  it.
+- The scan chains change in length, three also in polarity: the patch
+  removes 15 ``vid_clk`` registers and adds 15, and adds the three ``fab_clk``
+  registers of the active bank's synchronizer, each new one stitched after
+  the nearest register of its clock. ``checks/scan_shift/run.py`` on the 1.1
+  netlist (database of commit 6a57875) traced 7,039 scan flops in 16 chains
   and shifted a pattern through each:
 
   .. code-block:: text
 
      chains                       clock    length (flops)  scan_out relative to scan_in
-     0, 7                         vid_clk  450 each        same polarity
-     1 to 3, 8 to 13              vid_clk  451 each        inverted
-     4                            vid_clk  443             inverted
+     0, 4, 7                      vid_clk  450 each        same polarity (chain 4 in 1.0: 451, inverted)
+     1 to 3, 6, 8 to 13           vid_clk  451 each        inverted
      5                            vid_clk  452             same polarity (1.0: inverted)
-     6                            vid_clk  458             same polarity (1.0: inverted)
-     14, 15                       fab_clk  362 each        same polarity
+     14                           fab_clk  362             same polarity
+     15                           fab_clk  365             inverted (1.0: same polarity)

@@ -507,7 +507,9 @@ makes that case.
 ``signoff run signoff/keyer_resync.toml --only gatesim`` (its own
 ``--out``) passed all 12 runs on the synthesized netlist of the mended RTL
 (``files.synth``, 7,042 flops) in 142 s and failed the final netlist's item,
-since no database carries the fix.
+whose database, the one of commit d97b372, was built before the fix. The
+sign-off of the database with the fix below passed gatesim on both netlists
+(24 items).
 
 ``make resync`` then started on the kit-update database rebuilt on this tree
 (*Clean rebuild*). Its patch stage with the fix, on commit ec74a31:
@@ -551,7 +553,55 @@ wires at -73.5 ps of setup (TNS -580.5 ps, 16 endpoints, all on the enables
 of ``u_frame_set_gate``; -80.8 ps before the fix) and +15.1 ps of hold, and
 its repairs gave an estimate of +10.2 ps and +15.1 ps. Its route took 22
 nets for their pins and 6 for wires over 8 changed cells, and ended with 0
-markers after four passes (105, 27, 6, 0). The cut keep-out stage, the final
-stage and the 1.1 sign-off had not run when this was written, so no database
-carries the fix yet.
+markers after four passes (105, 27, 6, 0).
 
+
+The cut keep-out stage then queried 501 new or resized cells of the bank-fix
+database and found 57 with in-cell V1 cuts on 171 pins. One routed cut, of
+``net24237``, stood in a keep-out; the stage routed that net again (16, 1,
+1 and 0 markers after four passes) and found no cut left in a keep-out. The
+flow read the routed database from its extracted wires at +9.6 ps of setup
+(``u_frame_set_gate.u_icg_part21/ENA``; no endpoint fails), +15.1 ps of hold
+and no slew or capacitance miss. The final stage wrote ``6_final`` and the
+generated ``[frozen]`` table: 474 standard cells excepted, six macros
+unchanged. ``make handoff-views-resync`` wrote the views, one session a
+corner, and ``checks/handoff_pins.py`` found the same pins as the kit-update
+views; views and table are those of commit e09d1cd. The whole run, from the
+cut keep-out stage to the final stage, took 26 minutes at eight threads.
+
+Sign-off of the 1.1 database with the bank fix
+----------------------------------------------
+
+``signoff run signoff/keyer_resync.toml --record -j 8`` on the database that
+``make resync`` builds on commit 6a57875 (frozen table and views of commit
+e09d1cd) ended ``SIGNOFF PASS keyer-resync: 30 passed; not applicable:
+antenna, levels, faults, record`` (``runs/signoff_resync_bank_fix.txt``,
+row ``keyer-resync`` of ``runs/signoff.csv``, which it replaced). Its
+figures:
+
+.. code-block:: text
+
+   setup, func, SS      +9.6 ps   u_plate_input.position_q[2]_reg/QN to u_frame_set_gate.u_icg_part21/ENA
+   hold, func, FF       +15.1 ps  u_plate_input.position_q[6]_reg/QN to u_plate_input.position_q[5]_reg/SI
+   hold, shift, FF      +14.8 ps  vid_rst_n to u_reset_sync.stage1_q_reg/D
+   setup, shift, SS     +288.6 ps
+   clock pin slew, TT   39.4 ps
+   vid_clk port skew    34.7 ps at SS (limit 50 ps)
+   cells                66,558 logic cells, 82,856 placed, 7,042 registers
+   frozen               501 cells added, 474 removed, 1,261 nets routed again
+   routing              368,879 um, 762,459 vias, 0 violations
+   IR drop              VDD 2.06%, VSS 1.61%
+   power                72.71 mW at TT on test=workload
+   coverage, mutants    99.7% lines, 98.7% branches; 28 of 30, 19 of 20
+
+The project's own checks on it (``make own-checks-resync``) passed: scan
+shift (16 chains, 7,039 flops; the lengths are in the integration notes),
+four-state, the clock tree at SS (insertion 225.6 to 285.3 ps, skew 59.7 ps)
+and FF (141.1 to 181.1 ps, skew 40.1 ps), SLVT share 6.7% of 82,856 cells
+and the exception census. ``make check-faults-resync`` showed each of them and
+the utilization check passing on its clean input and failing on its bad one.
+``make resync-port-hold`` read the port hold endpoint
+``g_lane[0].u_lane.in_pixel[28]_reg/D`` on this database at +15.5 ps in the
+kit-update order, +17.2 ps in the sign-off order with both corners and +17.3
+ps with the fast corner alone (the start database as above: +8.8, +18.1 and
++18.0 ps).

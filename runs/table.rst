@@ -64,6 +64,8 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    bank fix patch       ec74a31        patch route    -         -        -         -        0 after 4 passes   -
    bank fix round 1     ec74a31        detailed route -73.5     -580.5   +15.1     -        0 after 4 passes   -
    bank fix round 2     ec74a31        detailed route +10.2 est 0 est    +15.1 est -        0 after 4 passes   -
+   bank fix cuts        6a57875        detailed route +9.6      0        +15.1     -        0 after 4 passes   -
+   bank fix sign-off    6a57875        sign-off       +9.6      0        +14.8     -        SIGNOFF PASS       9,262 + 16,660 (final)
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,

@@ -109,12 +109,13 @@ Runs named here are those of the release 1.1 design description
 
 The incremental route of the release 1.1 cells can recreate the V1 corner
 marker of the kit-update ECO, so its cut keep-out applies to every pin of every
-new or resized cell, found by query. On the 1.1 database that commit d97b372 builds, the query found 53
-new or resized cells with in-cell V1 cuts on 159 pins and no routed cut in a
-keep-out. The recorded ``keyer-resync`` sign-off run on that database
-(``runs/signoff_resync.txt``) passed ``frozen`` with the generated list (468
-changes allowed), the cover of DR-22, and ``drc`` on its own sample of 103
-windows; the further DRC draws of that database have not run.
+new or resized cell, found by query. On the 1.1 database that commit 6a57875
+builds, the query found 57 new or resized cells with in-cell V1 cuts on 171
+pins and one routed cut in a keep-out, whose net the stage routed again. The
+recorded ``keyer-resync`` sign-off run on that database
+(``runs/signoff_resync_bank_fix.txt``) passed ``frozen`` with the generated
+list (474 changes allowed), the cover of DR-22, and ``drc`` on its own sample
+of 103 windows, and the ten further DRC draws of that database passed.
 
 The stage hashes read whole files, comments included. The comment fix of
 ``flow/settings/synth.mk`` in commit 13c571a therefore changes the synthesis

@@ -62,6 +62,33 @@ SRAMs' layouts are black boxes), 88 partly, and 84 away from any macro; those
 Every frozen draw passed, and every draw on the ECO database of commit
 e33fd2a passed.
 
+The release 1.1 database with the active-bank fix (built on commit 6a57875)
+had the same ten draws (``make -j 4 drc-coverage-resync``, three threads a
+draw, about 19 minutes each), all of which passed::
+
+   release 1.1 database (database of commit 6a57875, sign-off run and seeds 1 to 10)
+   keyer_resync                              103 windows,  103 not in the runs above, union  103 of 513, 0 by a next best match
+   drc_resync_seed1                          103 windows,   53 not in the runs above, union  156 of 513, 0 by a next best match
+   drc_resync_seed2                          103 windows,   35 not in the runs above, union  191 of 513, 0 by a next best match
+   drc_resync_seed3                          103 windows,   24 not in the runs above, union  215 of 513, 0 by a next best match
+   drc_resync_seed4                          103 windows,    9 not in the runs above, union  224 of 513, 0 by a next best match
+   drc_resync_seed5                          103 windows,   11 not in the runs above, union  235 of 513, 0 by a next best match
+   drc_resync_seed6                          103 windows,    3 not in the runs above, union  238 of 513, 0 by a next best match
+   drc_resync_seed7                          103 windows,    9 not in the runs above, union  247 of 513, 0 by a next best match
+   drc_resync_seed8                          103 windows,    6 not in the runs above, union  253 of 513, 0 by a next best match
+   drc_resync_seed9                          103 windows,   10 not in the runs above, union  263 of 513, 0 by a next best match
+   drc_resync_seed10                         103 windows,    3 not in the runs above, union  266 of 513, 0 by a next best match
+   unchecked windows: 247 of 513
+   6 macros; windows wholly over a macro, partly, and without one:
+     checked     10   80  176
+     unchecked   74   89   84
+
+So 266 of its 513 windows have been checked, one fewer than on the 1.0
+databases (seed 9 added 10 windows there, against 11 on the 1.0 databases); 84
+standard-cell windows away from the macros are unchecked, as on those. Of the
+1.1 database that commit d97b372 built, before the fix, only the sign-off
+sample and seeds 1 and 2 ran (all passed).
+
 The V1.S.2 marker of the earlier ECO database
 ---------------------------------------------
 

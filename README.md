@@ -37,40 +37,36 @@ of release 1.0, and so are its figures. Both configurations pass from a build
 folder that held no hand-off views (*Clean rebuild*, "Clean checkout and make
 signoff"). Release 1.0.1 is the commit that first carries this paragraph.
 
-**Release 1.1 (not signed off on its current RTL, not declared).**
-Resynchronization no longer stops the streams for good (*Illampu-KEY
-specification*, "Resynchronization in release 1.1"; DR-19 to DR-23), and the
-register port's copy of the active flare bank follows the bank that the video
-reads, also after a fabric reset (*Illampu-KEY interface*, Register map). The
-RTL, model and testbench changes are patches in eco/ that make applies to a
-copy under build/resync, and rtl/ stays at release 1.0. The 1.1 sources with
-the bank fix pass the 1.1 model's tests and `signoff run
-signoff/keyer_resync.toml --only lock,design,bench,mutants,coverage`, which CI
-runs. The functional ECO of the kit-update database (`make resync`) has run
-on them up to its patch stage (443 cells added and 435 removed, a clean
-route, a patched netlist equal to the synthesized 1.1 RTL; *Resynchronization
-ECO*). Its timing rounds, final stage and sign-off are still to run, so no
-database carries the bank fix. The 1.1 database
-that commit d97b372 builds, made before the fix and still with the bank
-fault, had passed `signoff run signoff/keyer_resync.toml`: `SIGNOFF PASS
-keyer-resync`, 30 checks passed (394 cells added and 430 removed by the
-patch, two timing rounds and the cut keep-out stage; `runs/signoff_resync.txt`,
-row `keyer-resync` of `runs/signoff.csv`). Its
-hand-off views are in `views/resync/` and give the same pins as the
-kit-update views. `signoff run --release` passes again on both release 1.0
-databases on the 1.1 tree (`runs/signoff_release_1_1.txt`). The comment fix in
+**Release 1.1 (signed off, not declared).** Resynchronization no longer
+stops the streams for good (*Illampu-KEY specification*, "Resynchronization
+in release 1.1"; DR-19 to DR-23), and the register port's copy of the active
+flare bank follows the bank that the video reads, also after a fabric reset
+(*Illampu-KEY interface*, Register map). The RTL, model and testbench changes
+are patches in eco/ that make applies to a copy under build/resync, and rtl/
+stays at release 1.0. The 1.1 database is a functional ECO of the kit-update
+database (`make resync`): 501 cells added and 474 removed, two timing rounds
+and the cut keep-out stage, with a patched netlist equal to the synthesized
+1.1 RTL (*Resynchronization ECO*). Built on commit 6a57875, it passes
+`signoff run signoff/keyer_resync.toml`: `SIGNOFF PASS keyer-resync`, 30
+checks passed (`runs/signoff_resync_bank_fix.txt`, row `keyer-resync` of
+`runs/signoff.csv`), and the project's own checks and their fault cases
+pass on it. Its generated `[frozen]` table and its hand-off views in
+`views/resync/` are those of commit e09d1cd; the views give the same pins as
+the kit-update views. The ten further DRC draws (`make -j 4
+drc-coverage-resync`) passed on it, which with the sign-off's own sample
+checked 266 of the die's 513 windows (*DRC coverage*). The picture of the
+1.1 database (`make resync-route-report`) is `doc/images/keyer_resync_routed.png`.
+
+Which databases carry the active-bank fix: only the 1.1 database that `make
+resync` builds from commit 6a57875 on. The frozen and kit-update databases of
+release 1.0 (and 1.0.1), and the 1.1 database that commit d97b372 built
+(signed off before the fix, `runs/signoff_resync.txt`), have the fault. The
+1.0 databases are rebuilt unchanged on this tree: the comment fix in
 `flow/settings/synth.mk` (commit 13c571a) changes the hash of the synthesis
-stage, so `make signoff` builds both 1.0 databases again, from the same
-scripts and settings. Rebuilt on this tree, both gave their committed views
-byte for byte and passed sign-off with the recorded figures (*Clean
-rebuild*).
-`signoff run signoff/keyer_resync.toml --release` passes on the 1.1 database:
-`SIGNOFF PASS keyer-resync`, 31 passed (`runs/signoff_release_resync.txt`).
-Not done yet for 1.1: eight of the ten further DRC draws that release 1.0 had
-(`make -j 4 drc-coverage-resync`; seeds 1 and 2 passed), so release 1.1 is
-not declared. The route and its
-fixes are in *Resynchronization ECO*. The picture of the 1.1 database
-(`make resync-route-report`) is `doc/images/keyer_resync_routed.png`.
+stage, so `make signoff` builds them again, and rebuilt they gave their
+committed views byte for byte and passed sign-off with the recorded figures
+(*Clean rebuild*). Every script and patch of the earlier ECOs (the kit-update
+ECO and the 1.1 flow) is still used by `make`; none is left over.
 
 RTL freeze: the RTL is frozen at commit 4e15205. rtl/ has not changed since;
 the kit-update ECO is a script on the frozen database and changes no RTL.
@@ -83,32 +79,31 @@ kit-update ECO database of commit e33fd2a at the updated kit's raised wire
 capacitance (recorded and release runs on that commit). The picture above is
 drawn by `flow/route_image.tcl` from the ECO database of commit e33fd2a and
 scaled by `make update-route-report`. Release 1.1 figures come from the
-recorded sign-off run on the database that commit d97b372 builds, before the
-bank fix, except coverage and mutants, which are those of the current 1.1
-sources.
+recorded sign-off run on the database that commit 6a57875 builds, with the
+bank fix, and from the own checks on it.
 
-| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | release 1.1 before the bank fix (database d97b372) | run |
+| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | release 1.1 (database 6a57875) | run |
 |---|---|---|---|---|---|
 | throughput | 2.0 Gpixel/s | 2.0 | 2.0 | 2.0 | `signoff run`, bench `test=workload` |
 | latency | at most 27 vid_clk cycles | 22 | 22 | 22 | `signoff run`, bench `test=workload` |
-| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | +17.2 ps | +10.2 ps | +2.1 ps | `signoff run` (slack) |
-| shift mode setup, SS | WNS 0 at 10 ns | +303.0 ps | +274.1 ps | +293.3 ps | `signoff run` (slack) |
-| hold at FF | 0 | +8.9 ps, both modes | +15.5 ps, both modes | +15.4 ps, both modes | `signoff run` (slack) |
-| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.7 to 284.2 ps, skew 59.4 ps; FF 140.1 to 180.8 ps, skew 40.7 ps | SS 225.5 to 284.9 ps, skew 59.4 ps; FF 140.1 to 181.0 ps, skew 40.9 ps | `checks/clock_tree.tcl` on each final database |
+| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | +17.2 ps | +10.2 ps | +9.6 ps | `signoff run` (slack) |
+| shift mode setup, SS | WNS 0 at 10 ns | +303.0 ps | +274.1 ps | +288.6 ps | `signoff run` (slack) |
+| hold at FF | 0 | +8.9 ps, both modes | +15.5 ps, both modes | +15.1 ps func, +14.8 ps shift | `signoff run` (slack) |
+| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.7 to 284.2 ps, skew 59.4 ps; FF 140.1 to 180.8 ps, skew 40.7 ps | SS 225.6 to 285.3 ps, skew 59.7 ps; FF 141.1 to 181.1 ps, skew 40.1 ps | `checks/clock_tree.tcl` on each final database |
 | clock pin slew | 60 ps at TT | 35.7 ps | 39.4 ps | 39.4 ps | `signoff run` (clocks) |
-| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 34.7 ps | met; within 35.2 ps | `signoff run` (sdc, clocks) |
-| cells | about 51,000 | 63,927 logic cells (80,197 placed with the tree, repair and taps) | 66,456 logic cells (82,829 placed) | 65,836 logic cells (82,814 placed) | `signoff run` (size, placement) |
+| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 34.7 ps | met; within 34.7 ps | `signoff run` (sdc, clocks) |
+| cells | about 51,000 | 63,927 logic cells (80,197 placed with the tree, repair and taps) | 66,456 logic cells (82,829 placed) | 66,558 logic cells (82,856 placed) | `signoff run` (size, placement) |
 | SLVT share | at most 32% | 6.6% of cells | 6.7% of cells | 6.7% of cells | `checks/vt_share.py` on each final netlist |
 | outline aspect and area | 1.3 to 1.6, at most 47,100 um2 | 1.441, 47,014 um2 | 1.441, 47,014 um2 (unchanged) | 1.441, 47,014 um2 (unchanged) | `signoff run` (goals) |
 | starting utilization | 54% | 54.01% (57.43% at the end) | 57.88% at the end | 57.88% at the end | `checks/utilization.py`, `signoff run` (placement) |
 | banned cells of the kit update | none | 6,353 | 0 | 0 | baseline of `make update`, `signoff run` (platform in routing) |
-| outline, macros, pins after the ECO | unchanged | - | unchanged; 35 moved standard cells excepted | unchanged; 468 removed or moved standard cells excepted | `signoff run` (frozen) |
+| outline, macros, pins after the ECO | unchanged | - | unchanged; 35 moved standard cells excepted | unchanged; 474 removed or moved standard cells excepted | `signoff run` (frozen) |
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | 99.7% lines, 98.7% branches (1.1 RTL and bench) | `signoff run` (coverage) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
-| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | 368,304 um, 761,582 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; the sign-off sample and draws of seeds 1 and 2 only | `signoff run` (drc, lvs), `make drc-coverage` |
+| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | 368,879 um, 762,459 vias, 0 markers | `signoff run` (routing) |
+| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; 266 of 513 windows checked over eleven draws | `signoff run` (drc, lvs), `make drc-coverage`, `make drc-coverage-resync` |
 | IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
-| power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | 72.70 mW | `signoff run` (power) |
+| power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | 72.71 mW | `signoff run` (power) |
 | layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
 
 ## Status
@@ -127,19 +122,19 @@ exactly (*Clean rebuild*).
 
 Open or limited, each written down in the run records:
 
-- The DRC deck runs on a sample of the die's windows. Each database has been
-  checked on 267 of 513 windows over eleven draws (*DRC coverage*); every
-  draw passed. The other 246 windows have not been checked, 84 of them
-  standard-cell windows away from the macros.
+- The DRC deck runs on a sample of the die's windows. Each release 1.0
+  database has been checked on 267 of 513 windows over eleven draws, and the
+  release 1.1 database on 266 (*DRC coverage*); every draw passed. The other
+  246 (247) windows have not been checked, 84 of them standard-cell windows
+  away from the macros.
 - The `rtl` check rests on 20,000 random cycles for 1,218 (frozen) and 1,220
   (ECO, and release 1.1) of 22,211 compare points in the release runs, the
   lane ratio products; the rest is proved.
 - Timing through the SRAM macros uses their typical-only views.
 - The active-bank fault after a fabric reset (*Resynchronization ECO*,
-  "Active bank after a fabric reset") is in every database built so far: the
-  frozen and kit-update databases of release 1.0 and the 1.1 database of
-  commit d97b372. Only the 1.1 sources carry the fix; its database and
-  sign-off are still to be run (`make signoff-resync`).
+  "Active bank after a fabric reset") stays in the frozen and kit-update
+  databases of release 1.0 and in the 1.1 database of commit d97b372. The
+  1.1 database built from commit 6a57875 on carries the fix.
 - The testbench predicts the flare region from the transfer index, which is
   the pair index only with LANES = 2, so with LANES = 1 its stream runs fail
   on the region. Every sign-off run and the delivered block use LANES = 2.
@@ -150,18 +145,15 @@ Open or limited, each written down in the run records:
   missing lines or a short plate line, with a plate source a line ahead of the
   video (*Illampu-KEY design review*, DR-14 and DR-15). These stay as the 1.0
   model's two strict expected failures; release 1.1 fixes them.
-- Release 1.1 is not declared. Besides the database of the bank fix, the ten
-  further DRC draws of its database (`make -j 4 drc-coverage-resync`) are
-  still to run; on the database of commit d97b372 only seeds 1 and 2 ran (both
-  passed), besides the sign-off's own sample of 103 windows. That database's
-  setup slack is +2.1 ps at SS, on the patched enable path of the frame-set clock
-  gate (`u_plate_input.position_q[4]_reg` to `u_frame_set_gate.u_icg_part21/ENA`).
-  `signoff/keyer_resync.toml` lists no `[[fault]]` case, so its `faults`
-  check does not apply (the kit-update configuration has one).
+- The 1.1 database's setup slack is +9.6 ps at SS, on the patched enable path
+  of the frame-set clock gate (`u_plate_input.position_q[2]_reg` to
+  `u_frame_set_gate.u_icg_part21/ENA`), against +10.2 ps on the kit-update
+  database. `signoff/keyer_resync.toml` lists no `[[fault]]` case, so its
+  `faults` check does not apply (the kit-update configuration has one).
 - The earlier open item "the flow's own timing reads +8.8 ps of hold at one
   input-port endpoint of the ECO database, where sign-off reads +15.5 ps" is
   explained: read in sign-off's order (parasitics before the SDC), the flow
-  gives +18.0 ps at that endpoint of the kit-update database and +17.8 ps on
+  gives +18.0 ps at that endpoint of the kit-update database and +17.3 ps on
   the 1.1 database (`make resync-port-hold`, *Resynchronization ECO*).
 - The release 1.1 routes take the clock root nets' double-spacing rule off
   for each route and put it back after it, so wires that the router writes

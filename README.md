@@ -37,7 +37,7 @@ of release 1.0, and so are its figures. Both configurations pass from a build
 folder that held no hand-off views (*Clean rebuild*, "Clean checkout and make
 signoff"). Release 1.0.1 is the commit that first carries this paragraph.
 
-**Release 1.1 (signed off, not declared).** Resynchronization no longer
+**Release 1.1.** Resynchronization no longer
 stops the streams for good (*Illampu-KEY specification*, "Resynchronization
 in release 1.1"; DR-19 to DR-23), and the register port's copy of the active
 flare bank follows the bank that the video reads, also after a fabric reset
@@ -56,6 +56,14 @@ the kit-update views. The ten further DRC draws (`make -j 4
 drc-coverage-resync`) passed on it, which with the sign-off's own sample
 checked 266 of the die's 513 windows (*DRC coverage*). The picture of the
 1.1 database (`make resync-route-report`) is `doc/images/keyer_resync_routed.png`.
+`signoff run signoff/keyer_resync.toml --release` passes on it: `SIGNOFF
+PASS keyer-resync`, 31 passed, with the recorded figures
+(`runs/signoff_release_resync_bank_fix.txt`). Release 1.1 is the commit that
+first carries this paragraph: its sources, eco/ patches, flow, constraints,
+committed views and sign-off configurations are those of commit e09d1cd, and
+the database was built on commit 6a57875, whose flow inputs are the same; the
+release run was made on the tree of commit 8575026. Later commits add records
+and documents only.
 
 Which databases carry the active-bank fix: only the 1.1 database that `make
 resync` builds from commit 6a57875 on. The frozen and kit-update databases of
@@ -119,6 +127,12 @@ the same pins) and the integration notes. Since release 1.0.1, `make signoff`
 rebuilds every result, the hand-off views included, and runs them all; a
 clean clone reproduced the frozen database and the ECO up to its last stage
 exactly (*Clean rebuild*).
+
+Closed in release 1.1: resynchronization of the streams without a permanent
+stop (DR-14, DR-15, DR-19 to DR-23) and the register port's view of the
+active flare bank after a fabric reset, each in the 1.1 RTL, model and
+testbench patches and in the 1.1 database with its full sign-off, release
+run, own checks, ten further DRC draws and hand-off views.
 
 Open or limited, each written down in the run records:
 

@@ -211,8 +211,8 @@ use. The two function runs go side by side on
 it ends.
 
 A CI run takes more than the aim of 20 minutes. `.ci/run` from a clean clone
-of commit 78e037f with an empty HOME passed in 32 min 17 s on 7 cores beside
-a flow run; most of it is the flow through placement. The 1.1 function run
+of commit e004819 with an empty HOME passed in 30 min 48 s on 8 cores beside
+a sign-off run; most of it is the flow through placement. The 1.1 function run
 took 113 s on six cores, after 31 s for `make kit`, beside the 1.0 function
 run (151 s).
 

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
---- a/rtl/keyer.sv	2026-12-27 15:19:06.590338337 +0000
-+++ b/rtl/keyer.sv	2026-12-27 15:19:26.868035059 +0000
+--- a/rtl/keyer.sv	2026-12-28 00:35:44.578959169 +0000
++++ b/rtl/keyer.sv	2026-12-28 00:36:13.418164733 +0000
 @@ -55,8 +55,8 @@
  
    // input registers and marker checks
@@ -135,15 +135,52 @@ diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
      .plate_word        (plate_word)
    );
  
-@@ -208,6 +199,7 @@
+@@ -208,24 +199,29 @@
    settings_t vid_set;
    logic      vid_set_take;
    logic      swap_done;
 +  logic      video_bank;
    logic      offer_captured_q;
++  logic      offer_dropped_q;
    logic      frame_pending_q;
    logic      restore_take;
-@@ -358,7 +350,8 @@
+   logic      capture;
+   logic      video_load;
+ 
+   // a set is captured once, at the first plate start of frame that sees it after
+-  // the video has taken the set captured before
++  // the video has taken the set captured before. a swap whose request fell before
++  // it took effect (a fabric reset) is applied but not acknowledged
+   assign restore_take = wait_restore_q && vid_set_valid && vid_set_restore;
+   assign capture = plate_frame_start && vid_set_valid && !vid_set_restore && !offer_captured_q
+                    && !frame_pending_q && !wait_restore_q;
+   assign video_load = video_process && video_sof;
+-  assign vid_set_take = restore_take || (capture && !vid_set.swap) || (swap_done && offer_captured_q);
++  assign vid_set_take = restore_take || (capture && !vid_set.swap)
++                        || (swap_done && offer_captured_q && !offer_dropped_q);
+ 
+   always_ff @(posedge vid_clk) begin
+     if (rst_core) begin
+       wait_restore_q <= 1'b1;
+       offer_captured_q <= 1'b0;
++      offer_dropped_q <= 1'b0;
+       frame_pending_q <= 1'b0;
+     end else begin
+       if (restore_take) begin
+@@ -243,6 +239,12 @@
+       end else if (swap_done) begin
+         offer_captured_q <= 1'b0;
+       end
++
++      if (capture) begin
++        offer_dropped_q <= 1'b0;
++      end else if (offer_captured_q && !vid_set_valid) begin
++        offer_dropped_q <= 1'b1;
++      end
+     end
+   end
+ 
+@@ -358,7 +360,8 @@
      .read_take     (vid_read_take),
      .read_data     (vid_read_data),
      .coefficients  (coefficients),
@@ -153,7 +190,15 @@ diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
    );
  
    // pixel lanes
-@@ -402,6 +395,7 @@
+@@ -384,6 +387,7 @@
+   logic                 fab_set_restore;
+   settings_t            fab_set;
+   logic                 fab_set_idle;
++  logic                 fab_set_unanswered;
+   logic                 fab_set_done;
+   logic                 fab_set_abort;
+   logic                 fab_write_start;
+@@ -402,6 +406,7 @@
    logic                 fab_video_not_ready;
    logic                 fab_video_error;
    logic                 fab_plate_error;
@@ -161,7 +206,15 @@ diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
  
    keyer_config_sync u_config_sync (
      .fab_clk             (fab_clk),
-@@ -445,7 +439,9 @@
+@@ -410,6 +415,7 @@
+     .fab_set_restore     (fab_set_restore),
+     .fab_set             (fab_set),
+     .fab_set_idle        (fab_set_idle),
++    .fab_set_unanswered  (fab_set_unanswered),
+     .fab_set_done        (fab_set_done),
+     .fab_set_abort       (fab_set_abort),
+     .fab_write_start     (fab_write_start),
+@@ -445,7 +451,9 @@
      .vid_read_take       (vid_read_take),
      .vid_read_data       (vid_read_data),
      .vid_video_error     (video_error),
@@ -172,7 +225,15 @@ diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
    );
  
    // register port
-@@ -485,7 +481,8 @@
+@@ -468,6 +476,7 @@
+     .fab_set_restore     (fab_set_restore),
+     .fab_set             (fab_set),
+     .fab_set_idle        (fab_set_idle),
++    .fab_set_unanswered  (fab_set_unanswered),
+     .fab_set_done        (fab_set_done),
+     .fab_set_abort       (fab_set_abort),
+     .fab_write_start     (fab_write_start),
+@@ -485,7 +494,8 @@
      .fab_read_abort      (fab_read_abort),
      .fab_video_not_ready (fab_video_not_ready),
      .fab_video_error     (fab_video_error),
@@ -183,9 +244,17 @@ diff -ruN a/rtl/keyer.sv b/rtl/keyer.sv
  
    // the flow stitches the scan chains
 diff -ruN a/rtl/keyer_ahb.sv b/rtl/keyer_ahb.sv
---- a/rtl/keyer_ahb.sv	2026-12-27 15:19:06.590474361 +0000
-+++ b/rtl/keyer_ahb.sv	2026-12-27 15:19:25.014993802 +0000
-@@ -36,7 +36,8 @@
+--- a/rtl/keyer_ahb.sv	2026-12-28 00:35:44.579087169 +0000
++++ b/rtl/keyer_ahb.sv	2026-12-28 00:36:55.222840437 +0000
+@@ -19,6 +19,7 @@
+   output logic           fab_set_restore,
+   output settings_t      fab_set,
+   input  logic           fab_set_idle,
++  input  logic           fab_set_unanswered,
+   input  logic           fab_set_done,
+   input  logic           fab_set_abort,
+   output logic           fab_write_start,
+@@ -36,7 +37,8 @@
    input  logic           fab_read_abort,
    input  logic           fab_video_not_ready,
    input  logic           fab_video_error,
@@ -195,29 +264,58 @@ diff -ruN a/rtl/keyer_ahb.sv b/rtl/keyer_ahb.sv
  );
  
    localparam logic [12:0] MAX_ACTIVE_WIDTH = 13'(4096 / LANES);
-@@ -427,6 +428,9 @@
+@@ -86,6 +88,7 @@
+   logic      active_bank_q;
+   logic      set_restore_q;
+   logic      set_with_update_q;
++  logic      set_moves_bank_q;
+   settings_t held_q;
+   settings_t held_next;
+   logic      held_valid_q;
+@@ -402,9 +405,11 @@
+     if (rst) begin
+       set_restore_q <= 1'b0;
+       set_with_update_q <= 1'b0;
++      set_moves_bank_q <= 1'b1;
+     end else if (fab_set_start) begin
+       set_restore_q <= restore_start;
+       set_with_update_q <= update_pending_q;
++      set_moves_bank_q <= restore_start || held_next.swap;
+     end
+   end
+ 
+@@ -427,6 +432,10 @@
    end
  
    // fabric copy of the active bank
-+  // between sets it takes the video's bank, which also brings it back after a
-+  // fabric reset. it holds while the video domain is not ready, because a video
-+  // reset clears the video's bank before the restore.
++  // it follows the video's bank while the video domain is ready, also under a
++  // waiting request. a restore or a swap moves the copy at its acknowledge, and
++  // the copy follows again once the acknowledge and settle time are over, by when
++  // the new bank has reached the port. a fabric reset counts as such a set.
    always_ff @(posedge fab_clk) begin
      if (rst) begin
        active_bank_q <= 1'b0;
-@@ -436,6 +440,8 @@
+@@ -436,6 +445,8 @@
        end else if (held_q.swap) begin
          active_bank_q <= !active_bank_q;
        end
-+    end else if (fab_set_idle && !fab_video_not_ready) begin
++    end else if ((fab_set_unanswered || !set_moves_bank_q) && !fab_video_not_ready) begin
 +      active_bank_q <= fab_video_bank;
      end
    end
  
 diff -ruN a/rtl/keyer_config_sync.sv b/rtl/keyer_config_sync.sv
---- a/rtl/keyer_config_sync.sv	2026-12-27 15:19:06.590783131 +0000
-+++ b/rtl/keyer_config_sync.sv	2026-12-27 15:19:33.944043350 +0000
-@@ -42,7 +42,9 @@
+--- a/rtl/keyer_config_sync.sv	2026-12-28 00:35:44.579205540 +0000
++++ b/rtl/keyer_config_sync.sv	2026-12-28 00:36:55.222181081 +0000
+@@ -7,6 +7,7 @@
+   input  logic           fab_set_restore,
+   input  settings_t      fab_set,
+   output logic           fab_set_idle,
++  output logic           fab_set_unanswered,
+   output logic           fab_set_done,
+   output logic           fab_set_abort,
+   input  logic           fab_write_start,
+@@ -42,7 +43,9 @@
    input  logic           vid_read_take,
    input  logic [31:0]    vid_read_data,
    input  logic           vid_video_error,
@@ -228,7 +326,7 @@ diff -ruN a/rtl/keyer_config_sync.sv b/rtl/keyer_config_sync.sv
  );
  
    // a video reset drops an acknowledge while the video side may still see the
-@@ -67,6 +69,29 @@
+@@ -67,6 +70,29 @@
      .q   (fab_video_not_ready)
    );
  
@@ -258,9 +356,19 @@ diff -ruN a/rtl/keyer_config_sync.sv b/rtl/keyer_config_sync.sv
    // settings, fabric side
    logic       fab_set_request_q;
    logic [2:0] fab_set_settle_q;
+@@ -84,7 +110,8 @@
+   );
+ 
+   // a restore is sent while the video domain is not ready, so it is never dropped
+-  assign fab_set_idle = !fab_set_request_q && !fab_set_acknowledge && (fab_set_settle_q == 3'd0);
++  assign fab_set_unanswered = !fab_set_acknowledge && (fab_set_settle_q == 3'd0);
++  assign fab_set_idle = !fab_set_request_q && fab_set_unanswered;
+   assign fab_set_done = fab_set_request_q && fab_set_acknowledge;
+   assign fab_set_abort = fab_set_request_q && !fab_set_acknowledge && fab_video_not_ready && !fab_set_restore_q;
+ 
 diff -ruN a/rtl/keyer_flare_banks.sv b/rtl/keyer_flare_banks.sv
---- a/rtl/keyer_flare_banks.sv	2026-12-27 15:19:06.590938342 +0000
-+++ b/rtl/keyer_flare_banks.sv	2026-12-27 15:19:25.013615698 +0000
+--- a/rtl/keyer_flare_banks.sv	2026-12-28 00:35:44.579312451 +0000
++++ b/rtl/keyer_flare_banks.sv	2026-12-28 00:35:44.584725341 +0000
 @@ -27,7 +27,8 @@
    output logic [31:0]      read_data,
  
@@ -280,8 +388,8 @@ diff -ruN a/rtl/keyer_flare_banks.sv b/rtl/keyer_flare_banks.sv
    // coefficient accesses on the shadow bank
    logic         write_pending_q;
 diff -ruN a/rtl/keyer_input.sv b/rtl/keyer_input.sv
---- a/rtl/keyer_input.sv	2026-12-27 15:19:06.591114452 +0000
-+++ b/rtl/keyer_input.sv	2026-12-27 15:19:06.595184995 +0000
+--- a/rtl/keyer_input.sv	2026-12-28 00:35:44.579367945 +0000
++++ b/rtl/keyer_input.sv	2026-12-28 00:35:44.584878558 +0000
 @@ -17,21 +17,19 @@
    input  logic                error_before,
    input  logic                error_after,
@@ -371,8 +479,8 @@ diff -ruN a/rtl/keyer_input.sv b/rtl/keyer_input.sv
    always_ff @(posedge clk) begin
      if (rst) begin
 diff -ruN a/rtl/keyer_plate_buffer.sv b/rtl/keyer_plate_buffer.sv
---- a/rtl/keyer_plate_buffer.sv	2026-12-27 15:19:06.591467744 +0000
-+++ b/rtl/keyer_plate_buffer.sv	2026-12-27 15:19:06.595399777 +0000
+--- a/rtl/keyer_plate_buffer.sv	2026-12-28 00:35:44.579643352 +0000
++++ b/rtl/keyer_plate_buffer.sv	2026-12-28 00:35:44.585434040 +0000
 @@ -15,21 +15,18 @@
    output logic                      plate_ready,
  

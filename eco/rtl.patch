@@ -306,7 +306,7 @@ diff -ruN a/rtl/keyer_ahb.sv b/rtl/keyer_ahb.sv
  
 diff -ruN a/rtl/keyer_config_sync.sv b/rtl/keyer_config_sync.sv
 --- a/rtl/keyer_config_sync.sv	2026-12-28 00:35:44.579205540 +0000
-+++ b/rtl/keyer_config_sync.sv	2026-12-28 00:36:55.222181081 +0000
++++ b/rtl/keyer_config_sync.sv	2026-12-28 00:40:25.852486185 +0000
 @@ -7,6 +7,7 @@
    input  logic           fab_set_restore,
    input  settings_t      fab_set,
@@ -326,20 +326,31 @@ diff -ruN a/rtl/keyer_config_sync.sv b/rtl/keyer_config_sync.sv
  );
  
    // a video reset drops an acknowledge while the video side may still see the
-@@ -67,6 +70,29 @@
+@@ -67,6 +70,40 @@
      .q   (fab_video_not_ready)
    );
  
 +  // video's active bank
-+  // one stage more than VIDEO_NOT_READY, so that the bank's fall at a video reset
-+  // reaches the register port no earlier than the video's not-ready flag
-+  logic fab_video_bank_sync;
-+  logic fab_video_bank_q;
++  // two vid_clk stages put a swap's acknowledge ahead of its bank, so that a video
++  // reset never lets the bank through without the acknowledge. one fab_clk stage
++  // more than VIDEO_NOT_READY, so that the bank's fall at a video reset reaches the
++  // register port no earlier than the video's not-ready flag.
++  logic [1:0] vid_bank_delay_q;
++  logic       fab_video_bank_sync;
++  logic       fab_video_bank_q;
++
++  always_ff @(posedge vid_clk) begin
++    if (vid_rst) begin
++      vid_bank_delay_q <= 2'b00;
++    end else begin
++      vid_bank_delay_q <= {vid_bank_delay_q[0], vid_active_bank};
++    end
++  end
 +
 +  keyer_sync u_video_bank_sync (
 +    .clk (fab_clk),
 +    .rst (fab_rst),
-+    .d   (vid_active_bank),
++    .d   (vid_bank_delay_q[1]),
 +    .q   (fab_video_bank_sync)
 +  );
 +
@@ -356,7 +367,7 @@ diff -ruN a/rtl/keyer_config_sync.sv b/rtl/keyer_config_sync.sv
    // settings, fabric side
    logic       fab_set_request_q;
    logic [2:0] fab_set_settle_q;
-@@ -84,7 +110,8 @@
+@@ -84,7 +121,8 @@
    );
  
    // a restore is sent while the video domain is not ready, so it is never dropped

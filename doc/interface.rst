@@ -127,15 +127,20 @@ which the previous update is acknowledged is accepted.
 
 A swap always moves the video to the bank that it does not read, which the
 register port writes. ACTIVE_BANK and the restore follow the bank that the
-video reads, also after a fabric reset. After a fabric reset alone the
-registers and CONTROL read their defaults, while the video keeps its applied
-settings and bank until software requests an update. A STATUS read whose
-address phase lies in one of the first four fab_clk cycles after the release
-may give ACTIVE_BANK 0, and from the fifth cycle on it gives the bank that the
-video reads. While the video domain is in reset or waits for its restore, and
-until the restore has ended, ACTIVE_BANK keeps the bank that the video read
-before its reset. A later video reset then restores the defaults and that
-bank.
+video reads, also after a fabric reset and while an update waits. After a
+fabric reset alone the registers and CONTROL read their defaults, while the
+video keeps its settings and bank until software requests an update. An
+update that a plate start-of-frame captured before the fabric reset still
+takes effect at the video's next start-of-frame, and ACTIVE_BANK follows it.
+No acknowledge answers it, so an update requested after the reset stays
+pending until a plate start-of-frame captures it after that. A STATUS read
+whose address phase lies in one of the first four fab_clk cycles after the
+release may give ACTIVE_BANK 0, and from the fifth cycle on it gives the bank
+that the video reads. A later video reset restores the defaults and that
+bank. After a fabric reset alone, while the video domain is in reset or waits
+for its restore, and until the restore has ended, ACTIVE_BANK keeps the bank
+that the video read before its reset. In a reset of both domains ACTIVE_BANK
+reads 0 until the restore has ended.
 
 A video reset begins at the first vid_clk edge at which ``vid_rst_n`` is low,
 and a fabric reset is released at the first fab_clk edge at which
@@ -143,12 +148,19 @@ and a fabric reset is released at the first fab_clk edge at which
 before that release, and whose restore has not ended by then, forms a reset
 of both domains with the fabric reset, and its restore brings bank 0. One
 that begins less than one cycle before the release or at most two cycles
-after it may restore either bank.
+after it may restore either bank. A video reset that begins less than 16
+vid_clk cycles after the edge that accepted the start-of-frame of an update
+captured before a fabric reset cuts that update's swap, and its restore
+brings the bank from before it. One that begins 18 vid_clk cycles and two
+fab_clk cycles or more after that edge restores the bank that the swap moved
+to, and one in between may restore either bank.
 
 In release 1.0 a fabric reset sets the register port's copy of the bank to 0
 and each acknowledged swap toggles it, so after a fabric reset while the video
 reads bank 1, ACTIVE_BANK names the other bank and a later restore puts the
-video on that bank.
+video on that bank. In release 1.0 the swap of an update captured before a
+fabric reset also acknowledges an update requested after the reset, whose
+settings and swap are then lost.
 
 A coefficient row of region ``r`` has eight words. Word ``w`` (0 to 5) holds
 element ``2 w`` in bits 15:0 and element ``2 w + 1`` in bits 31:16, in the
@@ -225,7 +237,8 @@ Requests that meet
    video reset and a coefficient access                      a waiting access ends in ERROR; a write may or may not
                                                              have reached the macro
    fabric reset and any handshake                            every request is dropped and the video side returns to
-                                                             idle by itself; the video keeps its applied settings
+                                                             idle by itself; the video keeps its applied settings,
+                                                             and applies a set captured before the reset
    fabric reset and the streams                              no effect
    marker error in either stream                             both buffers emptied and both streams resynchronized
    ========================================================= ===========================================================
@@ -235,11 +248,13 @@ Release 1.1
 
 Release 1.1 changes the resynchronization rules (*Illampu-KEY
 specification*, Markers and resynchronization, subsection Resynchronization in
-release 1.1) and the register port's copy of the active bank after a fabric
-reset (Register map). The ports, their widths and clocks, the registers and
-their fields, the STATUS bits, the throughput and the latency of 22 edges are
-those of release 1.0, and so are the clock-domain crossings but for one more
-synchronizer, which brings the video's active bank to the register port. What changes at the streams:
+release 1.1), the register port's copy of the active bank after a fabric reset
+and while an update waits, and the acknowledge of an update that a plate
+start-of-frame captured before a fabric reset (Register map). The ports, their
+widths and clocks, the registers and their fields, the STATUS bits, the
+throughput and the latency of 22 edges are those of release 1.0, and so are the
+clock-domain crossings but for one more synchronizer, which brings the video's
+active bank to the register port. What changes at the streams:
 
 - In resynchronization ``in_ready`` is 1 and the video's transfers are
   accepted and discarded up to the start-of-frame that pairs with the plate.

@@ -652,14 +652,27 @@ that the video side may still see, and the first restore after a fabric reset
 sends the defaults. The video path keeps running on its
 last applied settings and bank.
 
-In release 1.1 the register port's copy of the active bank (ACTIVE_BANK, and
-the bank that a restore sends) takes the video's bank whenever no settings
-request is in flight and the video domain is ready. The video's bank reaches
-the fabric domain through a two-stage synchronizer and one more flop, so that
-a video reset, which clears the video's bank, is seen as not-ready no later
-than as a change of bank, and the copy holds while the video is not ready.
-A fabric reset therefore no longer loses the bank. In release 1.0 a fabric
-reset sets the copy to 0.
+A plate start-of-frame may capture an update just before a fabric reset. The
+video still applies that set at its next start-of-frame, swap included, but
+no acknowledge answers it, because its request has fallen. An update requested
+after the reset is captured once the video has taken that set, by the next
+plate start-of-frame, and is acknowledged as usual. In release 1.0 the swap of
+the earlier set acknowledges the later request, whose settings and swap are
+then lost.
+
+In release 1.1 the register port's copy of the active bank (ACTIVE_BANK, the
+bank that a restore sends and the base of a pending swap) takes the video's
+bank whenever the video domain is ready, also while a request waits, so it
+follows such a swap. It holds only from the acknowledge of a restore or a swap,
+which sets or toggles it, to the end of the channel's settle time, and after a
+fabric reset for that time. The video's bank leaves the video domain through
+two flops, so that a swap's acknowledge, a cycle after the bank changes, is up
+before the bank leaves, and a video reset never passes the new bank without
+its acknowledge. It reaches the fabric domain through a two-stage synchronizer
+and one more flop, so that a video reset, which clears the video's bank, is
+seen as not-ready no later than as a change of bank, and the copy holds while
+the video is not ready. A fabric reset therefore no longer loses the bank. In
+release 1.0 a fabric reset sets the copy to 0.
 
 The minimum length of a fabric reset is 2 fab_clk cycles. The request levels
 fall at the first edge of the reset. The video side sees a fall within three

@@ -605,3 +605,112 @@ the utilization check passing on its clean input and failing on its bad one.
 kit-update order, +17.2 ps in the sign-off order with both corners and +17.3
 ps with the fast corner alone (the start database as above: +8.8, +18.1 and
 +18.0 ps).
+
+Swap captured before a fabric reset
+-----------------------------------
+
+A plate start-of-frame can capture an update with SWAP just before a fabric
+reset. The reset drops the request, but the video keeps the captured set and
+applies it at its next start-of-frame. In release 1.0 and in the 1.1 RTL of
+commit 6a57875, the term ``swap_done && offer_captured_q`` of
+``vid_set_take`` then acknowledged whatever request was up at that moment.
+An update requested after the reset could not be captured before, since a
+capture needs ``!offer_captured_q``, which the fabric reset leaves set, so it
+was acknowledged without ever being captured and its settings and swap were
+lost. The register port's copy of the bank took the video's bank only with
+the settings channel idle, so it also missed the bank change of that swap
+while the new request waited: ACTIVE_BANK gave the old bank, and a video
+reset in that time restored it.
+
+The fix is part of ``eco/rtl.patch``:
+
+- ``keyer.sv``: ``offer_dropped_q`` is set while a captured swap waits and its
+  request has fallen (``offer_captured_q && !vid_set_valid``) and cleared by
+  the next capture. It withholds that swap's acknowledge, and the new request
+  is captured by the next plate start-of-frame.
+- ``keyer_ahb.sv``: the copy takes the video's bank whenever the video domain
+  is ready and either the channel holds no acknowledge and no settle time
+  (``fab_set_unanswered`` of ``keyer_config_sync``) or the set last sent moves
+  no bank (``set_moves_bank_q``, 0 after a plain update, 1 after a restore, a
+  swap or a fabric reset). The acknowledge of a restore or swap still sets or
+  toggles it.
+- ``keyer_config_sync.sv``: the bank leaves the video domain through two
+  flops (``vid_bank_delay_q``). The first version of the fix had none. Worked
+  through by hand, it let a video reset one or two cycles after a swap took
+  effect pass the new bank through the synchronizer while the swap's
+  one-cycle acknowledge was cut, so the restore would have applied the still
+  pending swap a second time. No bench run makes that case.
+
+The fix adds three ``vid_clk`` registers (``offer_dropped_q``,
+``vid_bank_delay_q[1:0]``) and one ``fab_clk`` register
+(``set_moves_bank_q``) and no crossing.
+
+The 1.1 testbench runs the cases as ``swap_reset_cases`` at the end of
+``test=fabric_reset`` and alone as ``test=swap_reset``. Bank 1 holds rows of a
+zero matrix and offsets 100 and is read, bank 0 rows of 400. CONTROL = 3 is
+captured by a plate start-of-frame with the video held back, a fabric reset of
+two cycles follows, and the settings are written again with gain 0x0813 and
+CONTROL = 1 or 3, at fab_clk 2.5 ns and 4 ns. While the new update waits,
+CONTROL, STATUS (read back to back from the video's start-of-frame, and once
+40 fab_clk cycles after it) and, with SWAP, a coefficient write are checked.
+The frames show rows 400 with the old gain, then the new set. Video resets
+begin 3, 16, 20, 24, 37 and 80 ns after that start-of-frame. The bench model
+marks a swap captured for a dropped request as stale: it moves the video's
+bank and answers no request. ACTIVE_BANK is now also checked while a
+requested swap waits.
+
+.. table:: The 1.1 bench on three versions of the RTL (LANES = 2)
+
+   ============================= ========================= ========================= ==============
+   run                           RTL of commit 6a57875     acknowledge mended only   mended
+   ============================= ========================= ========================= ==============
+   ``test=swap_reset``           fail, 505 errors          fail, 490 errors          pass
+   ``test=fabric_reset +seed=7`` fail, 495 errors          fail, 265 errors          pass
+   ``test=bank_reset``           pass                      pass                      pass
+   ============================= ========================= ========================= ==============
+
+First lines of each failure:
+
+.. code-block:: text
+
+   6a57875:  register 0x004 reads 00000000, expected 00000001
+             CONTROL shows no pending update before a plate start-of-frame could have captured it
+   ack only: register 0x008 reads 00000004, expected 00000000   (ACTIVE_BANK 1, the video reads bank 0)
+
+``test=swap_reset`` passed on the mended RTL with eight seeds, and at LANES = 1
+with two, where the RTL of commit 6a57875 fails it. Ten seeds each of
+``test=fabric_reset`` and ``test=reset_min`` passed, and so did the twelve
+runs of the command. A sweep of video resets 10 to 26 ns after the
+start-of-frame, six seeds, a scratch copy of the bench not kept, gave the
+restored bank by the edge at which the reset acts, counted from the edge that
+accepted the start-of-frame:
+
+.. code-block:: text
+
+   fab_clk 2.5 ns   bank from before the swap up to edge 20, the moved bank from edge 21
+   fab_clk 4 ns     bank from before the swap up to edge 21, either at 22, the moved bank from 23
+
+The bench takes the bank from before the swap below edge 18 and either bank
+below edge 20 plus two fab_clk cycles (*Illampu-KEY interface*, Register map,
+gives the same window counted from the first edge with ``vid_rst_n`` low).
+
+The 1.1 model cleared a pending swap whenever the video took a swapped set.
+It now does so only for a set captured for the request still held; its new
+test fails on the unmended model (``write_shadow`` accepted while the new
+swap is pending) and the model passes 253 tests.
+
+``signoff run signoff/keyer_resync.toml --only lock,design,bench,mutants,coverage``
+passed on the mended sources (commit 1a0a88b, ``-j 6``): 99.8% of lines
+(801 of 803), 98.8% of branches (317 of 321), 28 of 30 and 18 of 20
+mutants. Its survivors are the three of release 1.0,
+on lines moved by the patch (``keyer_config_sync.sv`` 309, ``keyer_flare_banks.sv``
+172, ``keyer_ahb.sv`` 219), and one new: ``'!fab_set_acknowledge' stuck at 1``
+in ``fab_set_unanswered`` (``keyer_config_sync.sv`` 124). At the
+specification's clocks the settings acknowledge falls within three fab_clk
+cycles of the done, before the four-cycle settle time ends, so the settle time
+alone keeps both the channel and the copy of the bank busy; the term is
+redundant there, as it was in ``fab_set_idle`` before. A trial with vid_clk at
+10 ns, outside the specification, started the next request under a high
+acknowledge and caught the mutant, but the bench model's capture timing,
+which assumes the specification's clocks, failed the mended RTL too, so the
+trial was not kept. The survivor stays listed.

@@ -107,6 +107,37 @@ Runs named here are those of the release 1.1 design description
                                                                               crossings are unchanged.
    ====== ========================================================== ======== ============================================================ ==========================
 
+Swap captured before a fabric reset
+-----------------------------------
+
+A fault report after release 1.1 showed an update lost after a fabric reset.
+The change that mends it was worked through by hand and reviewed in the same
+way, by cases at fab_clk 2.5 ns and 4 ns with either resolution of a
+metastable first sample, before its database was built.
+
+.. table:: Findings on the mend of the swap captured before a fabric reset
+
+   ====== ========================================================== ======== ============================================================ ==========================
+   no.    failing case                                               severity fix or reason                                                covered by
+   ====== ========================================================== ======== ============================================================ ==========================
+   DR-24  A swap captured before a fabric reset takes effect and     high     The swap whose request fell is applied but not acknowledged, ``test=swap_reset``,
+          acknowledges the update requested after the reset, which            and the new update waits for its own capture.                ``test=fabric_reset``
+          is lost.
+   DR-25  While that update waits, the port's copy of the bank       high     The copy follows the video's bank also under a waiting       ``test=swap_reset``,
+          misses the stale swap, and a video reset restores the old           request, and pauses only from the acknowledge of a restore   ``test=fabric_reset``
+          bank.                                                               or swap to the end of its settle time.
+   DR-26  With the copy following under a request, a video reset one high     The bank leaves the video domain two flops late, so its      reasoning only, no run
+          or two cycles after a swap passes the new bank but cuts             acknowledge is always up first.
+          its acknowledge, and the restore applies the swap again.
+   DR-27  After a fabric reset, coefficient writes are accepted      medium   None in release 1.1, as in release 1.0. An ERROR would need  listed as open
+          while a captured swap waits, and land in the bank that              the captured swap brought to the port, a new crossing.
+          swap makes active.
+   DR-28  With a video frame shorter than four fab_clk cycles        low      The interface states that the port follows a stale swap when scratch runs at fab_clk
+          (fab_clk 100 ns and 200 ns, 128-cycle frames), the                  the video's next frame lasts four fab_clk cycles or more.    100 and 200 ns
+          acknowledge of the swap after a stale one can toggle a
+          copy that has not yet seen the stale swap.
+   ====== ========================================================== ======== ============================================================ ==========================
+
 The incremental route of the release 1.1 cells can recreate the V1 corner
 marker of the kit-update ECO, so its cut keep-out applies to every pin of every
 new or resized cell, found by query. On the 1.1 database that commit 6a57875

@@ -129,18 +129,18 @@ A swap always moves the video to the bank that it does not read, which the
 register port writes. ACTIVE_BANK and the restore follow the bank that the
 video reads, also after a fabric reset and while an update waits. After a
 fabric reset alone the registers and CONTROL read their defaults, while the
-video keeps its settings and bank until software requests an update. An
-update that a plate start-of-frame captured before the fabric reset still
-takes effect at the video's next start-of-frame, and ACTIVE_BANK follows it.
-No acknowledge answers it, so an update requested after the reset stays
-pending until a plate start-of-frame captures it after that. A STATUS read
-whose address phase lies in one of the first four fab_clk cycles after the
-release may give ACTIVE_BANK 0, and from the fifth cycle on it gives the bank
-that the video reads. A later video reset restores the defaults and that
-bank. After a fabric reset alone, while the video domain is in reset or waits
-for its restore, and until the restore has ended, ACTIVE_BANK keeps the bank
-that the video read before its reset. In a reset of both domains ACTIVE_BANK
-reads 0 until the restore has ended.
+video keeps its settings and bank until software requests an update. An update
+that a plate start-of-frame captured before the fabric reset still takes
+effect at the video's next start-of-frame, and ACTIVE_BANK follows it if the
+video's next frame lasts four fab_clk cycles or more. No acknowledge answers
+it, so an update requested after the reset stays pending until a plate start-
+of-frame captures it after that. A STATUS read whose address phase lies in one
+of the first four fab_clk cycles after the release may give ACTIVE_BANK 0, and
+from the fifth cycle on it gives the bank that the video reads. A later video
+reset restores the defaults and that bank. After a fabric reset alone, while
+the video domain is in reset or waits for its restore, and until the restore
+has ended, ACTIVE_BANK keeps the bank that the video read before its reset. In
+a reset of both domains ACTIVE_BANK reads 0 until the restore has ended.
 
 A video reset begins at the first vid_clk edge at which ``vid_rst_n`` is low,
 and a fabric reset is released at the first fab_clk edge at which

@@ -263,13 +263,51 @@ set added {}
 foreach inst $new_cells {
   dict set added [$inst getName] 1
 }
-set removed {}
+set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[signal_cell $inst] && ![dict exists $live_after $name] && ![dict exists $dead_before $name] && ![dict exists $added $name]} {
-    lappend removed $inst
+    dict set candidates $name $inst
   }
 }
+
+# A cell whose function the patch took away may still drive a scan input, as a hold
+# buffer on both paths does, or a kept cell of the scan path. It stays, as that path's.
+proc feeds_kept {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst || ![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] eq "SI"} {
+        return 1
+      }
+      if {[dict exists $::candidates [$other getName]]} continue
+      foreach pin [$other getITerms] {
+        if {[$pin isOutputSignal]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set scan_kept 0
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $candidates {
+    if {[string match SDF* [[$inst getMaster] getName]]} continue
+    if {[feeds_kept $inst]} {
+      dict unset candidates $name
+      incr scan_kept
+      set changed 1
+    }
+  }
+}
+set removed [dict values $candidates]
+puts "resync: $scan_kept cells without function kept on the scan path"
 # A net that lost its driver loses what else hangs on it without driving anything
 # (antenna diodes, loads of the tree builder), and is then destroyed.
 proc drop_undriven {net} {

@@ -19,20 +19,20 @@ keyer,wire_length_um,363276
 keyer-resync,bench_cycles,16405
 keyer-resync,bench_gpixel_per_s,2
 keyer-resync,bench_latency_cycles,22
-keyer-resync,cell_area_um2,9262.38
+keyer-resync,cell_area_um2,9262.7
 keyer-resync,core_area_um2,45128.3
 keyer-resync,die_area_um2,47014.4
 keyer-resync,die_aspect,1.44096
-keyer-resync,excepted_endpoints,2994
+keyer-resync,excepted_endpoints,2998
 keyer-resync,exceptions,14
-keyer-resync,hold_slack_ns,0.014801
+keyer-resync,hold_slack_ns,0.015304
 keyer-resync,max_delays_ns,1
 keyer-resync,period_ns,1
-keyer-resync,power_mw,72.7052
-keyer-resync,setup_slack_ns,0.009622
-keyer-resync,synth_cells,71572
-keyer-resync,timed_endpoints,31204
-keyer-resync,wire_length_um,368879
+keyer-resync,power_mw,72.711
+keyer-resync,setup_slack_ns,0.010579
+keyer-resync,synth_cells,70844
+keyer-resync,timed_endpoints,31220
+keyer-resync,wire_length_um,369851
 keyer-update,bench_cycles,16405
 keyer-update,bench_gpixel_per_s,2
 keyer-update,bench_latency_cycles,22

@@ -736,8 +736,8 @@ sign-off's ``frozen`` check holds them against that database, and ``make handoff
 timing models with the kit-update ones pin by pin, as ``make handoff`` does
 for the two 1.0 databases. ``make handoff-resync`` writes its views to
 ``build/handoff/resync/`` and ``make handoff-views-resync`` keeps them in
-``views/resync/``. Both have run on the 1.1 database that ``make resync``
-built from commit 6a57875 (run record *Resynchronization ECO*): the 1.1 views
+``views/resync/``. Both have run on the 1.1.1 database that ``make resync``
+built from commit 181ad12 (run record *Resynchronization ECO*): its views
 give the same 351 signal pins, 2 supply pins and 353 model pins a corner as
 the kit-update views, in name, direction, edge, order and shape.
 
@@ -746,7 +746,7 @@ The clock-to-output of ``in_ready``, whose logic the patch changed, from
 
 .. code-block:: text
 
-                   kit-update views    1.1 views
+                   kit-update views    1.1.1 views
    SS rise / fall   262.96 / 264.32    261.77 / 262.70
    FF rise / fall   147.62 / 148.32    146.79 / 147.76
 
@@ -773,18 +773,31 @@ What the chip sees differently:
   In release 1.0, after a fabric reset while the video reads bank 1,
   ACTIVE_BANK names the other bank and the next restore puts the video on
   it.
-- The scan chains change in length, three also in polarity: the patch
-  removes 15 ``vid_clk`` registers and adds 15, and adds the three ``fab_clk``
-  registers of the active bank's synchronizer, each new one stitched after
-  the nearest register of its clock. ``checks/scan_shift/run.py`` on the 1.1
-  netlist (database of commit 6a57875) traced 7,039 scan flops in 16 chains
-  and shifted a pattern through each:
+- An update that a plate start-of-frame captured just before a fabric reset
+  still takes effect at the video's next start-of-frame, swap included, and
+  ACTIVE_BANK follows it. An update that software requests after the reset
+  stays pending in CONTROL until a later plate start-of-frame captures it.
+  Coefficient writes made while such a swap waits are answered OKAY and land
+  in the bank that it makes active (*Illampu-KEY design review*, DR-27), so
+  after a fabric reset software should write the settings, request an update
+  and wait for CONTROL to read 0 before it writes coefficients. In release
+  1.0, and in the release 1.1 database of commit 6a57875, the earlier update
+  acknowledges the later one, whose settings and swap are lost.
+- The scan chains change in length, one also in polarity: the patch
+  removes 15 ``vid_clk`` registers and adds 18, and adds four ``fab_clk``
+  registers (the active bank's synchronizer and ``set_moves_bank_q``), each
+  new one stitched after the nearest register of its clock.
+  ``checks/scan_shift/run.py`` on the 1.1.1 netlist (database of commit
+  181ad12) traced 7,043 scan flops in 16 chains and shifted a pattern through
+  each:
 
   .. code-block:: text
 
      chains                       clock    length (flops)  scan_out relative to scan_in
-     0, 4, 7                      vid_clk  450 each        same polarity (chain 4 in 1.0: 451, inverted)
-     1 to 3, 6, 8 to 13           vid_clk  451 each        inverted
-     5                            vid_clk  452             same polarity (1.0: inverted)
+     0, 7                         vid_clk  450 each        same polarity
+     1 to 3, 8 to 13              vid_clk  451 each        inverted
+     4                            vid_clk  441             inverted (1.0: 451)
+     5                            vid_clk  454             same polarity (1.0: inverted)
+     6                            vid_clk  461             inverted (1.0: 451)
      14                           fab_clk  362             same polarity
-     15                           fab_clk  365             inverted (1.0: same polarity)
+     15                           fab_clk  366             same polarity (1.0: 362)

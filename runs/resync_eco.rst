@@ -714,3 +714,83 @@ redundant there, as it was in ``fab_set_idle`` before. A trial with vid_clk at
 acknowledge and caught the mutant, but the bench model's capture timing,
 which assumes the specification's clocks, failed the mended RTL too, so the
 trial was not kept. The survivor stays listed.
+
+The first ``make resync`` with the fix (commit df6dc86) stopped in its patch
+stage before routing::
+
+   Error: patch.tcl, 336 resync: net24697 lost its driver but still feeds u_ahb.register_set\[154\]_reg
+
+The comparison had found the input cones of 67 held-bus registers
+(``fab_set[*]_reg``) different from the start database's, although their
+RTL did not change: the new register ``set_moves_bank_q`` reads the held
+bus's next value, and synthesis shared that logic differently. The patch
+replaced those cones. In the start database, hold buffer ``hold24714``
+drives both a NAND2 of one of them and the scan input of
+``u_ahb.register_set[154]_reg``, so it lost its function but not its load.
+The patch script now keeps a cell that still drives a scan input, or an
+input of a kept cell that drives something (commit 181ad12); the second run
+kept 27 such cells.
+
+The second run, on commit 181ad12, at eight threads:
+
+.. code-block:: text
+
+   compare   registers: 7046 synthesized, 7039 in the database, 6982 paired by name, 18 by function, 24 renamed
+             endpoints compared: 7962; equal by structure 5246, proved equal 2580, different 136
+   patch     540 cells added (22 registers), 547 removed (15 registers), 27 kept on the scan path
+             DRT-1231 on frame_set_q[128]_reg/D in the first attempt; routed again with its access point
+             868 + 287 nets routed again, markers 3021 166 75 2 0
+             patched netlist: 7046 registers, 0 differences from the synthesized RTL
+   round 1   before: setup -417.5 ps (TNS -10,328.0 ps), hold +3.6 ps, 37 slew and 1 capacitance misses
+             worst: u_frame_set_gate.u_icg_part23/ENA (24 failing), u_plate_input.position_q[5]_reg/D -107.0 ps,
+             u_plate_buffer.u_write_gate.u_icg_part6/ENA -52.9 ps, offer_captured_q_reg/D -26.8 ps,
+             u_config_sync.u_set_acknowledge_sync.d_reg/D -19.0 ps
+             27 cells added, 8 resized, 2 moved; 63 + 69 nets routed again, markers 36 15 0
+   round 2   before: setup -86.2 ps (TNS -515.8 ps, 9 endpoints of u_frame_set_gate), hold +15.3 ps
+             8 cells resized; 19 + 6 nets routed again, markers 10 1 0
+   cuts      606 new or resized cells, 61 with in-cell V1 cuts on 183 pins, no routed cut in a keep-out
+   final     setup +10.6 ps, hold +15.3 ps, no slew or capacitance miss; 586 standard cells excepted
+
+The patch adds and removes 1,087 cells, 1.31% of the start database's
+82,835. ``make handoff-views-resync`` wrote the views, one session a corner,
+with the same pins as the kit-update views (commit abf0257).
+
+Sign-off of the 1.1.1 database
+------------------------------
+
+``signoff run signoff/keyer_resync.toml --record -j 8`` on the database of
+commit 181ad12 (frozen table and views of commit abf0257) ended ``SIGNOFF
+PASS keyer-resync: 30 passed; not applicable: antenna, levels, faults,
+record`` (``runs/signoff_resync_swap_fix.txt``, row ``keyer-resync`` of
+``runs/signoff.csv``, which it replaced). Its figures:
+
+.. code-block:: text
+
+   setup, func, SS      +10.6 ps  g_lane[1].u_lane.u_recon.alpha_reciprocal[26]_reg/QN to ...g_channel[2].high15_q[23]_reg/D
+   hold, func, FF       +15.3 ps  u_ahb.register_set[144]_reg/QN to fab_set[144]_reg/D
+   hold, shift, FF      +15.3 ps  vid_rst_n to u_reset_sync.stage1_q_reg/D
+   setup, shift, SS     +283.1 ps
+   clock pin slew, TT   39.5 ps
+   vid_clk port skew    35.2 ps at SS (limit 50 ps)
+   cells                65,882 logic cells, 82,849 placed, 7,046 registers
+   frozen               586 standard cells excepted, macros unchanged
+   routing              369,851 um, 763,439 vias, 0 violations
+   IR drop              VDD 2.06%, VSS 1.61%
+   power                72.71 mW at TT on test=workload
+   coverage, mutants    99.8% lines, 98.8% branches; 28 of 30, 18 of 20
+   rtl                  1,218 of 22,232 compare points on 20,000 random cycles, the rest proved
+
+The vias were counted in the DEF's routed nets, as for the earlier
+databases. The project's own checks on it (``make own-checks-resync``)
+passed: scan shift (16 chains, 7,043 flops; the lengths are in the
+integration notes), four-state, the clock tree at SS (insertion 225.7 to
+285.2 ps, skew 59.5 ps) and FF (140.3 to 181.2 ps, skew 40.9 ps), SLVT share
+6.7% of 82,849 cells and the exception census. ``make check-faults-resync``
+showed each of them and the utilization check passing on its clean input and
+failing on its bad one. ``make resync-port-hold`` read
+``g_lane[0].u_lane.in_pixel[28]_reg/D`` at +8.7 ps in the kit-update order,
++17.8 ps in the sign-off order with both corners and +17.6 ps with the fast
+corner alone (start database: +8.8, +18.1 and +18.0 ps).
+``signoff run signoff/keyer_resync.toml --only gatesim`` had passed the 12
+runs on the synthesized netlist of the mended RTL (176 s) before the
+database existed; the recorded run passed gatesim on both netlists.

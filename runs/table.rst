@@ -66,6 +66,19 @@ give the causes and fixes. A dash is a figure that the stage does not have.
    bank fix round 2     ec74a31        detailed route +10.2 est 0 est    +15.1 est -        0 after 4 passes   -
    bank fix cuts        6a57875        detailed route +9.6      0        +15.1     -        0 after 4 passes   -
    bank fix sign-off    6a57875        sign-off       +9.6      0        +14.8     -        SIGNOFF PASS       9,262 + 16,660 (final)
+   release, 1.1         8575026        sign-off       +9.6      0        +14.8     -        SIGNOFF PASS       9,262 + 16,660 (final)
+   swap fix patch 1     df6dc86        patch route    -         -        -         -        stopped: a scan    -
+                                                                                            input lost its
+                                                                                            driver
+   swap fix patch       181ad12        patch route    -         -        -         -        0 after 5          -
+                                                                                            iterations
+   swap fix round 1     181ad12        detailed route -86.2     -515.8   +15.3     -        0 after 3          -
+                                                                                            iterations
+   swap fix round 2     181ad12        detailed route +10.6 est 0 est    +15.3 est -        0 after 3          -
+                                                                                            iterations
+   swap fix cuts        181ad12        detailed route +10.6     0        +15.3     -        no cut in a        -
+                                                                                            keep-out
+   swap fix sign-off    181ad12        sign-off       +10.6     0        +15.3     -        SIGNOFF PASS       9,263 + 16,660 (final)
    ==================== ============== ============== ========= ======== ========= ======== ================== ==========================
 
 Records: *Trial synthesis and the choice of LANES*, *Placement at 1.0 GHz*,
@@ -84,7 +97,13 @@ were stopped by hand). The two rebuild rows are the release 1.0 databases built 
 the synthesis hash changed (*Clean rebuild*, ``runs/signoff_frozen_rebuild.txt``,
 ``runs/signoff_update_rebuild.txt``), and the ``bank fix patch`` row is the
 patch stage of ``make resync`` with the active-bank fix, and the ``bank fix round``
-rows its timing rounds, read as the ``resync round`` rows. The two ``b3ddc43`` release rows are ``signoff run
+rows its timing rounds, read as the ``resync round`` rows. The ``swap fix``
+rows are ``make resync`` with the acknowledge and bank-copy fix of release
+1.1.1, read the same way; its first patch run stopped before routing on a
+hold buffer that drove both a replaced cone and a scan input, and the
+second, with the patch script of commit 181ad12, met DRT-1231 on
+``frame_set_q[128]_reg/D`` once and routed again with that pin's access
+point, as the stage does by itself. The two ``b3ddc43`` release rows are ``signoff run
 --release`` on the rebuilt 1.0 databases from a tree whose sign-off inputs
 equal that commit's (``runs/signoff_release_1_1.txt``). ``runs/signoff.csv`` is written by ``signoff run --record``
 (rows ``keyer``, ``keyer-update`` and ``keyer-resync``); ``runs/signoff_resync.txt``

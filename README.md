@@ -65,16 +65,49 @@ the database was built on commit 6a57875, whose flow inputs are the same; the
 release run was made on the tree of commit 8575026. Later commits add records
 and documents only.
 
-Which databases carry the active-bank fix: only the 1.1 database that `make
-resync` builds from commit 6a57875 on. The frozen and kit-update databases of
-release 1.0 (and 1.0.1), and the 1.1 database that commit d97b372 built
-(signed off before the fix, `runs/signoff_resync.txt`), have the fault. The
-1.0 databases are rebuilt unchanged on this tree: the comment fix in
-`flow/settings/synth.mk` (commit 13c571a) changes the hash of the synthesis
-stage, so `make signoff` builds them again, and rebuilt they gave their
-committed views byte for byte and passed sign-off with the recorded figures
-(*Clean rebuild*). Every script and patch of the earlier ECOs (the kit-update
-ECO and the 1.1 flow) is still used by `make`; none is left over.
+**Release 1.1.1.** An update that a plate start-of-frame captured before a
+fabric reset still takes effect but no longer acknowledges an update
+requested after the reset, and the register port's copy of the active flare
+bank follows the video's bank also while an update waits (*Illampu-KEY
+interface*, Register map; *Illampu-KEY design review*, DR-24 to DR-28). The
+change is in the eco/ patches of the RTL, model and testbench. The 1.1.1
+database is the functional ECO of the kit-update database that `make resync`
+builds on commit 181ad12: 567 cells added and 547 removed, two timing rounds
+and the cut keep-out stage, with a patched netlist equal to the synthesized
+1.1.1 RTL (*Resynchronization ECO*, "Swap captured before a fabric reset").
+It passes `signoff run signoff/keyer_resync.toml`: `SIGNOFF PASS
+keyer-resync`, 30 checks passed (`runs/signoff_resync_swap_fix.txt`, row
+`keyer-resync` of `runs/signoff.csv`), and the project's own checks and their
+fault cases pass on it. Its generated `[frozen]` table and its hand-off views
+in `views/resync/` are those of commit abf0257; the views give the same pins
+as the kit-update views. The picture of the 1.1.1 database (`make
+resync-route-report`) is `doc/images/keyer_resync_routed.png`.
+`signoff run signoff/keyer_resync.toml --release` passes on it: `SIGNOFF
+PASS keyer-resync`, 31 passed, with the recorded figures
+(`runs/signoff_release_resync_swap_fix.txt`). Release 1.1.1 is the commit
+that first carries this paragraph: its sources, eco/ patches, flow,
+constraints, committed views and sign-off configurations are those of commit
+abf0257, and the database was built on commit 181ad12, whose flow inputs are
+the same; the release run was made on the tree of commit 44ad50c. Later
+commits add records and documents only. The ten further DRC draws of the
+1.1.1 database (`make -j 3 drc-coverage-resync`) were still running when
+this paragraph was written.
+
+Which databases carry which fix: the acknowledge of a swap captured before a
+fabric reset and the copy of the bank under a waiting request are only in the
+1.1.1 database that `make resync` builds from commit 181ad12 on. The release
+1.1 database (built on commit 6a57875 with the patch script of that commit)
+has the active-bank fix but not these two; the 1.1 database of commit d97b372
+has neither. The frozen and kit-update databases of release 1.0 (and 1.0.1)
+keep the active-bank fault and the acknowledge fault. The 1.0 databases are
+rebuilt unchanged on this tree: the comment fix in `flow/settings/synth.mk`
+(commit 13c571a) changes the hash of the synthesis stage, so `make signoff`
+builds them again, and rebuilt they gave their committed views byte for byte
+and passed sign-off with the recorded figures (*Clean rebuild*). Every script
+and patch of the earlier ECOs (the kit-update ECO and the 1.1 flow) is still
+used by `make`; none is left over. The patch script now keeps cells that
+still drive a scan input; the release 1.1 patch stopped on no such cell, and
+its database is rebuilt with the sources and scripts of commit 6a57875.
 
 RTL freeze: the RTL is frozen at commit 4e15205. rtl/ has not changed since;
 the kit-update ECO is a script on the frozen database and changes no RTL.
@@ -86,30 +119,31 @@ of commit ed16211, release run on commit e33fd2a); ECO figures from the
 kit-update ECO database of commit e33fd2a at the updated kit's raised wire
 capacitance (recorded and release runs on that commit). The picture above is
 drawn by `flow/route_image.tcl` from the ECO database of commit e33fd2a and
-scaled by `make update-route-report`. Release 1.1 figures come from the
-recorded sign-off run on the database that commit 6a57875 builds, with the
-bank fix, and from the own checks on it.
+scaled by `make update-route-report`. Release 1.1.1 figures come from the
+recorded sign-off run on the database that `make resync` builds on commit
+181ad12 and from the own checks on it. The figures of the release 1.1
+database (commit 6a57875) are in `runs/table.rst` and `runs/resync_eco.rst`.
 
-| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | release 1.1 (database 6a57875) | run |
+| target | specification | frozen (database 02fe3cb) | kit-update ECO (database e33fd2a) | release 1.1.1 (database 181ad12) | run |
 |---|---|---|---|---|---|
 | throughput | 2.0 Gpixel/s | 2.0 | 2.0 | 2.0 | `signoff run`, bench `test=workload` |
 | latency | at most 27 vid_clk cycles | 22 | 22 | 22 | `signoff run`, bench `test=workload` |
-| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | +17.2 ps | +10.2 ps | +9.6 ps | `signoff run` (slack) |
-| shift mode setup, SS | WNS 0 at 10 ns | +303.0 ps | +274.1 ps | +288.6 ps | `signoff run` (slack) |
-| hold at FF | 0 | +8.9 ps, both modes | +15.5 ps, both modes | +15.1 ps func, +14.8 ps shift | `signoff run` (slack) |
-| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.7 to 284.2 ps, skew 59.4 ps; FF 140.1 to 180.8 ps, skew 40.7 ps | SS 225.6 to 285.3 ps, skew 59.7 ps; FF 141.1 to 181.1 ps, skew 40.1 ps | `checks/clock_tree.tcl` on each final database |
-| clock pin slew | 60 ps at TT | 35.7 ps | 39.4 ps | 39.4 ps | `signoff run` (clocks) |
-| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 34.7 ps | met; within 34.7 ps | `signoff run` (sdc, clocks) |
-| cells | about 51,000 | 63,927 logic cells (80,197 placed with the tree, repair and taps) | 66,456 logic cells (82,829 placed) | 66,558 logic cells (82,856 placed) | `signoff run` (size, placement) |
+| vid_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | WNS 0 at 1.0 ns | +17.2 ps | +10.2 ps | +10.6 ps | `signoff run` (slack) |
+| shift mode setup, SS | WNS 0 at 10 ns | +303.0 ps | +274.1 ps | +283.1 ps | `signoff run` (slack) |
+| hold at FF | 0 | +8.9 ps, both modes | +15.5 ps, both modes | +15.3 ps, both modes | `signoff run` (slack) |
+| clock insertion and skew, every vid_clk sink | 350 ps, 80 ps | SS 212.6 to 288.3 ps, skew 75.7 ps; FF 133.2 to 179.7 ps, skew 46.5 ps | SS 224.7 to 284.2 ps, skew 59.4 ps; FF 140.1 to 180.8 ps, skew 40.7 ps | SS 225.7 to 285.2 ps, skew 59.5 ps; FF 140.3 to 181.2 ps, skew 40.9 ps | `checks/clock_tree.tcl` on each final database |
+| clock pin slew | 60 ps at TT | 35.7 ps | 39.4 ps | 39.5 ps | `signoff run` (clocks) |
+| port budgets | the specification's limits | met; vid_clk port registers within 39.3 ps of the mean at SS | met; within 34.7 ps | met; within 35.2 ps | `signoff run` (sdc, clocks) |
+| cells | about 51,000 | 63,927 logic cells (80,197 placed with the tree, repair and taps) | 66,456 logic cells (82,829 placed) | 65,882 logic cells (82,849 placed) | `signoff run` (size, placement) |
 | SLVT share | at most 32% | 6.6% of cells | 6.7% of cells | 6.7% of cells | `checks/vt_share.py` on each final netlist |
 | outline aspect and area | 1.3 to 1.6, at most 47,100 um2 | 1.441, 47,014 um2 | 1.441, 47,014 um2 (unchanged) | 1.441, 47,014 um2 (unchanged) | `signoff run` (goals) |
 | starting utilization | 54% | 54.01% (57.43% at the end) | 57.88% at the end | 57.88% at the end | `checks/utilization.py`, `signoff run` (placement) |
 | banned cells of the kit update | none | 6,353 | 0 | 0 | baseline of `make update`, `signoff run` (platform in routing) |
-| outline, macros, pins after the ECO | unchanged | - | unchanged; 35 moved standard cells excepted | unchanged; 474 removed or moved standard cells excepted | `signoff run` (frozen) |
-| coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | 99.7% lines, 98.7% branches (1.1 RTL and bench) | `signoff run` (coverage) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` (mutants) |
-| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | 368,879 um, 762,459 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; 266 of 513 windows checked over eleven draws | `signoff run` (drc, lvs), `make drc-coverage`, `make drc-coverage-resync` |
+| outline, macros, pins after the ECO | unchanged | - | unchanged; 35 moved standard cells excepted | unchanged; 586 removed, resized or moved standard cells excepted | `signoff run` (frozen) |
+| coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | 99.8% lines, 98.8% branches (1.1.1 RTL and bench) | `signoff run` (coverage) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | `signoff run` (mutants) |
+| routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | 369,851 um, 763,439 vias, 0 markers | `signoff run` (routing) |
+| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; sign-off's own sample; ten further draws running | `signoff run` (drc, lvs), `make drc-coverage`, `make drc-coverage-resync` |
 | IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
 | power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | 72.71 mW | `signoff run` (power) |
 | layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
@@ -134,42 +168,65 @@ active flare bank after a fabric reset, each in the 1.1 RTL, model and
 testbench patches and in the 1.1 database with its full sign-off, release
 run, own checks, ten further DRC draws and hand-off views.
 
+Closed in release 1.1.1: the acknowledge of a swap captured before a fabric
+reset and the copy of the active bank under a waiting update (DR-24 to
+DR-26), in the RTL, model and testbench patches and in the 1.1.1 database
+with its sign-off, own checks and hand-off views.
+
 Open or limited, each written down in the run records:
 
 - The DRC deck runs on a sample of the die's windows. Each release 1.0
   database has been checked on 267 of 513 windows over eleven draws, and the
   release 1.1 database on 266 (*DRC coverage*); every draw passed. The other
   246 (247) windows have not been checked, 84 of them standard-cell windows
-  away from the macros.
+  away from the macros. The 1.1.1 database passed the sign-off's own sample;
+  its ten further draws were still running when this was written.
 - The `rtl` check rests on 20,000 random cycles for 1,218 (frozen) and 1,220
-  (ECO, and release 1.1) of 22,211 compare points in the release runs, the
-  lane ratio products; the rest is proved.
+  (ECO, and release 1.1) of 22,211 compare points in the release runs, and
+  for 1,218 of 22,232 on the 1.1.1 database, the lane ratio products; the
+  rest is proved.
 - Timing through the SRAM macros uses their typical-only views.
 - The active-bank fault after a fabric reset (*Resynchronization ECO*,
   "Active bank after a fabric reset") stays in the frozen and kit-update
   databases of release 1.0 and in the 1.1 database of commit d97b372. The
-  1.1 database built from commit 6a57875 on carries the fix.
+  acknowledge of a swap captured before a fabric reset stays in both release
+  1.0 databases and in both earlier 1.1 databases; only the 1.1.1 database
+  carries its fix.
+- After a fabric reset, coefficient writes made while a swap captured before
+  the reset still waits are answered OKAY and land in the bank that it makes
+  active (DR-27). Release 1.0 and 1.1 behave alike; an ERROR would need the
+  captured swap brought to the register port, a new crossing. The
+  integration notes give the software order that avoids it.
+- The register port follows a swap captured before a fabric reset only when
+  the video's next frame lasts four fab_clk cycles or more (DR-28), which
+  the interface states; with 128-cycle frames it failed in scratch runs at
+  fab_clk periods of 100 and 200 ns.
 - The testbench predicts the flare region from the transfer index, which is
   the pair index only with LANES = 2, so with LANES = 1 its stream runs fail
   on the region. Every sign-off run and the delivered block use LANES = 2.
-  The bench also has no run in which a swap captured before a fabric reset is
-  applied after a new swap request, and would model that case wrongly.
+- Four mutants survive in the 1.1.1 sign-off: the three of release 1.0 and
+  `'!fab_set_acknowledge' stuck at 1` in `fab_set_unanswered`, a term that
+  the channel's settle time makes redundant at the specification's clocks.
+  A trial at vid_clk 10 ns caught it but failed the mended RTL on the bench
+  model's timing too and was not kept (*Resynchronization ECO*).
 - In the release 1.0 and 1.0.1 databases, resynchronization can stop both
   streams for good after a stray video start-of-frame, a video frame with
   missing lines or a short plate line, with a plate source a line ahead of the
   video (*Illampu-KEY design review*, DR-14 and DR-15). These stay as the 1.0
   model's two strict expected failures; release 1.1 fixes them.
-- The 1.1 database's setup slack is +9.6 ps at SS, on the patched enable path
-  of the frame-set clock gate (`u_plate_input.position_q[2]_reg` to
-  `u_frame_set_gate.u_icg_part21/ENA`), against +10.2 ps on the kit-update
-  database. `signoff/keyer_resync.toml` lists no `[[fault]]` case, so its
-  `faults` check does not apply (the kit-update configuration has one).
+- The 1.1.1 database's setup slack is +10.6 ps at SS, on a lane path
+  (`g_lane[1].u_lane.u_recon.alpha_reciprocal[26]_reg` to
+  `g_lane[1].u_lane.u_recon.g_channel[2].high15_q[23]_reg`), against +10.2 ps
+  on the kit-update database and +9.6 ps on the release 1.1 database.
+  `signoff/keyer_resync.toml` lists no `[[fault]]` case, so its `faults`
+  check does not apply (the kit-update configuration has one).
 - The earlier open item "the flow's own timing reads +8.8 ps of hold at one
   input-port endpoint of the ECO database, where sign-off reads +15.5 ps" is
   explained: read in sign-off's order (parasitics before the SDC), the flow
-  gives +18.0 ps at that endpoint of the kit-update database and +17.3 ps on
-  the 1.1 database (`make resync-port-hold`, *Resynchronization ECO*).
-- The release 1.1 routes take the clock root nets' double-spacing rule off
+  gives +18.0 ps at that endpoint of the kit-update database and +17.8 ps on
+  the 1.1.1 database, where the kit-update order reads +8.7 ps (`make
+  resync-port-hold`, *Resynchronization ECO*).
+- The release 1.1 and 1.1.1 routes take the clock root nets' double-spacing rule off
   for each route and put it back after it, so wires that the router writes
   beside or onto those nets there keep only the default spacing.
 - The cell count is 25% over the plan's estimate of 51,000 (30% after the ECO);

@@ -268,10 +268,10 @@ use. The two function runs go side by side on
 it ends.
 
 A CI run takes more than the aim of 20 minutes. `.ci/run` from a clean clone
-of commit e004819 with an empty HOME passed in 30 min 48 s on 8 cores beside
-a sign-off run; most of it is the flow through placement. The 1.1 function run
-took 113 s on six cores, after 31 s for `make kit`, beside the 1.0 function
-run (151 s).
+of commit de9f5ce with an empty HOME passed in 28 min 56 s on 8 cores beside
+three DRC draws; most of it is the flow through placement. The two function
+runs took 120 s and 128 s (release 1.1.1, its bench with the swap cases) side
+by side on six cores each.
 
     make signoff
 

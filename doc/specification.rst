@@ -522,8 +522,8 @@ Unchanged in release 1.1
 Ports, registers and their addresses, ``STATUS``, the throughput of two
 pixels per clock, the latency of 22 clocks, the arithmetic, the settings and
 bank swap, and the AHB and reset behaviour are those of release 1.0, except
-the register port's copy of the active bank (Fabric reset), which adds one
-crossing. ``in_ready`` and ``plate_ready`` are still flops with no
+the register port's copy of the active bank and the acknowledge of an update
+captured before a fabric reset (Fabric reset), which add one crossing. ``in_ready`` and ``plate_ready`` are still flops with no
 combinational gate on the outputs, and their next states take the other
 stream's valid as before. A discarded transfer gives no output and no macro
 access. The hold and the bound act only in resynchronization and in a wait for

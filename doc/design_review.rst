@@ -110,10 +110,12 @@ Runs named here are those of the release 1.1 design description
 Swap captured before a fabric reset
 -----------------------------------
 
-A fault report after release 1.1 showed an update lost after a fabric reset.
-The change that mends it was worked through by hand and reviewed in the same
-way, by cases at fab_clk 2.5 ns and 4 ns with either resolution of a
-metastable first sample, before its database was built.
+After release 1.1 an update requested after a fabric reset was found to be
+lost when a swap captured before the reset took effect. The change that mends
+it was worked through by hand and reviewed in the same way, by cases at
+fab_clk 2.5 ns and 4 ns with either resolution of a metastable first sample,
+before its database was built. The review did not cover the coefficient
+channels beyond their unchanged code, resynchronization, scan or LANES = 1.
 
 .. table:: Findings on the mend of the swap captured before a fabric reset
 

@@ -89,6 +89,34 @@ standard-cell windows away from the macros are unchecked, as on those. Of the
 1.1 database that commit d97b372 built, before the fix, only the sign-off
 sample and seeds 1 and 2 ran (all passed).
 
+The release 1.1.1 database (built on commit 181ad12) had the same ten draws,
+three threads a draw, three or four side by side (about 20 to 30 minutes
+each), and all of them passed. The draws were started by ``make -j 3
+drc-coverage-resync``; after seeds 1 to 6 the make was stopped, seeds 7 to
+10 were run by hand with the same commands, and the listing below is the
+make target's last command, run by hand on those folders::
+
+   release 1.1.1 database (database of commit 181ad12, sign-off run and seeds 1 to 10)
+   keyer_resync                              103 windows,  103 not in the runs above, union  103 of 513, 0 by a next best match
+   drc_resync_seed1                          103 windows,   54 not in the runs above, union  157 of 513, 0 by a next best match
+   drc_resync_seed2                          103 windows,   35 not in the runs above, union  192 of 513, 0 by a next best match
+   drc_resync_seed3                          103 windows,   23 not in the runs above, union  215 of 513, 0 by a next best match
+   drc_resync_seed4                          103 windows,    9 not in the runs above, union  224 of 513, 0 by a next best match
+   drc_resync_seed5                          103 windows,   11 not in the runs above, union  235 of 513, 0 by a next best match
+   drc_resync_seed6                          103 windows,    3 not in the runs above, union  238 of 513, 0 by a next best match
+   drc_resync_seed7                          103 windows,    9 not in the runs above, union  247 of 513, 0 by a next best match
+   drc_resync_seed8                          103 windows,    6 not in the runs above, union  253 of 513, 0 by a next best match
+   drc_resync_seed9                          103 windows,   10 not in the runs above, union  263 of 513, 0 by a next best match
+   drc_resync_seed10                         103 windows,    3 not in the runs above, union  266 of 513, 0 by a next best match
+   unchecked windows: 247 of 513
+   6 macros; windows wholly over a macro, partly, and without one:
+     checked     10   80  176
+     unchecked   74   89   84
+
+The draws cover the same 266 windows as on the release 1.1 database; the
+sign-off sample's windows differ by one between the two (seed 1 adds 54 here,
+53 there).
+
 The V1.S.2 marker of the earlier ECO database
 ---------------------------------------------
 

@@ -90,8 +90,8 @@ constraints, committed views and sign-off configurations are those of commit
 abf0257, and the database was built on commit 181ad12, whose flow inputs are
 the same; the release run was made on the tree of commit 44ad50c. Later
 commits add records and documents only. The ten further DRC draws of the
-1.1.1 database (`make -j 3 drc-coverage-resync`) were still running when
-this paragraph was written.
+1.1.1 database passed, which with the sign-off's own sample checked 266 of
+the die's 513 windows (*DRC coverage*).
 
 Which databases carry which fix: the acknowledge of a swap captured before a
 fabric reset and the copy of the bank under a waiting request are only in the
@@ -143,7 +143,7 @@ database (commit 6a57875) are in `runs/table.rst` and `runs/resync_eco.rst`.
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | same RTL and bench | 99.8% lines, 98.8% branches (1.1.1 RTL and bench) | `signoff run` (coverage) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | `signoff run` (mutants) |
 | routing | no violation, signals on M2 to M7 | 363,276 um, 741,303 vias, 0 markers | 366,567 um, 760,054 vias, 0 markers | 369,851 um, 763,439 vias, 0 markers | `signoff run` (routing) |
-| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; sign-off's own sample; ten further draws running | `signoff run` (drc, lvs), `make drc-coverage`, `make drc-coverage-resync` |
+| DRC, LVS | clean | pass; 267 of 513 windows checked over eleven draws | pass; 267 of 513 windows checked over eleven draws | pass; 266 of 513 windows checked over eleven draws | `signoff run` (drc, lvs), `make drc-coverage`, `make drc-coverage-resync` |
 | IR drop | under 3% a rail | VDD 2.19%, VSS 1.65% | VDD 2.06%, VSS 1.61% | VDD 2.06%, VSS 1.61% | `signoff run` (ir), fed at the chip's bumps |
 | power | no limit | 71.68 mW at TT on `test=workload` | 72.69 mW | 72.71 mW | `signoff run` (power) |
 | layers | signals on M1 to M7, M8 and M9 power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | `signoff run` (routing) |
@@ -171,7 +171,8 @@ run, own checks, ten further DRC draws and hand-off views.
 Closed in release 1.1.1: the acknowledge of a swap captured before a fabric
 reset and the copy of the active bank under a waiting update (DR-24 to
 DR-26), in the RTL, model and testbench patches and in the 1.1.1 database
-with its sign-off, own checks and hand-off views.
+with its full sign-off, release run, own checks, ten further DRC draws and
+hand-off views.
 
 Open or limited, each written down in the run records:
 
@@ -179,8 +180,8 @@ Open or limited, each written down in the run records:
   database has been checked on 267 of 513 windows over eleven draws, and the
   release 1.1 database on 266 (*DRC coverage*); every draw passed. The other
   246 (247) windows have not been checked, 84 of them standard-cell windows
-  away from the macros. The 1.1.1 database passed the sign-off's own sample;
-  its ten further draws were still running when this was written.
+  away from the macros. The release 1.1.1 database has the same 266 windows
+  checked over eleven draws, all passed.
 - The `rtl` check rests on 20,000 random cycles for 1,218 (frozen) and 1,220
   (ECO, and release 1.1) of 22,211 compare points in the release runs, and
   for 1,218 of 22,232 on the 1.1.1 database, the lane ratio products; the

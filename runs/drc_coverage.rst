@@ -113,9 +113,9 @@ make target's last command, run by hand on those folders::
      checked     10   80  176
      unchecked   74   89   84
 
-The draws cover the same 266 windows as on the release 1.1 database; the
-sign-off sample's windows differ by one between the two (seed 1 adds 54 here,
-53 there).
+The union is 266 windows, as many as on the release 1.1 database; seeds 1
+to 3 added 54, 35 and 23 windows here against 53, 35 and 24 there. Whether
+the two unions are the same windows was not compared.
 
 The V1.S.2 marker of the earlier ECO database
 ---------------------------------------------

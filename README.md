@@ -180,8 +180,9 @@ Open or limited, each written down in the run records:
   database has been checked on 267 of 513 windows over eleven draws, and the
   release 1.1 database on 266 (*DRC coverage*); every draw passed. The other
   246 (247) windows have not been checked, 84 of them standard-cell windows
-  away from the macros. The release 1.1.1 database has the same 266 windows
-  checked over eleven draws, all passed.
+  away from the macros. The release 1.1.1 database has 266 windows checked
+  over eleven draws, all passed, 84 standard-cell windows away from the
+  macros again unchecked.
 - The `rtl` check rests on 20,000 random cycles for 1,218 (frozen) and 1,220
   (ECO, and release 1.1) of 22,211 compare points in the release runs, and
   for 1,218 of 22,232 on the 1.1.1 database, the lane ratio products; the

@@ -151,7 +151,7 @@ that begins less than one cycle before the release or at most two cycles
 after it may restore either bank. A video reset that begins less than 16
 vid_clk cycles after the edge that accepted the start-of-frame of an update
 captured before a fabric reset cuts that update's swap, and its restore
-brings the bank from before it. One that begins 18 vid_clk cycles and two
+brings the bank from before it. One that begins 13 vid_clk cycles plus two
 fab_clk cycles or more after that edge restores the bank that the swap moved
 to, and one in between may restore either bank.
 
@@ -223,8 +223,9 @@ Requests that meet
                                                              update is captured by the first plate start-of-frame
                                                              accepted 3 fab_clk and 3 vid_clk cycles or more after the
                                                              CONTROL write, or by an earlier one; after a commit in
-                                                             flight or the release of a fabric reset the count starts
-                                                             8 fab_clk cycles later; a frame never mixes two sets
+                                                             flight, the end of a restore or the release of a fabric
+                                                             reset the count starts 8 fab_clk cycles later; a frame
+                                                             never mixes two sets
    swap and the first transfer of the frame                  that transfer reads the new bank
    STATUS write-one-to-clear and a new error                 the bit stays set
    video reset and the streams                               counting the first rising edge of vid_clk at which

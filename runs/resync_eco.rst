@@ -691,8 +691,10 @@ accepted the start-of-frame:
    fab_clk 4 ns     bank from before the swap up to edge 21, either at 22, the moved bank from 23
 
 The bench takes the bank from before the swap below edge 18 and either bank
-below edge 20 plus two fab_clk cycles (*Illampu-KEY interface*, Register map,
-gives the same window counted from the first edge with ``vid_rst_n`` low).
+below edge 20 plus two fab_clk cycles, rounded up to whole vid_clk cycles,
+counting the edge at which its model starts the reset, three vid_clk edges
+after the first edge with ``vid_rst_n`` low (see "Interface windows after a
+fabric reset" below).
 
 The 1.1 model cleared a pending swap whenever the video took a swapped set.
 It now does so only for a set captured for the request still held; its new
@@ -794,3 +796,35 @@ corner alone (start database: +8.8, +18.1 and +18.0 ps).
 ``signoff run signoff/keyer_resync.toml --only gatesim`` had passed the 12
 runs on the synthesized netlist of the mended RTL (176 s) before the
 database existed; the recorded run passed gatesim on both netlists.
+
+Interface windows after a fabric reset
+--------------------------------------
+
+Two statements of *Illampu-KEY interface* were corrected; documents only,
+nothing was run for them.
+
+- Register map: a video reset that begins 13 vid_clk cycles plus two fab_clk
+  cycles or more after the edge that accepted the start-of-frame of an update
+  captured before a fabric reset restores the bank that the swap moved to.
+  The sentence said 18 vid_clk cycles and two fab_clk cycles, which holds
+  only at fab_clk 400 MHz. The video's bank changes 15 edges after that
+  edge and leaves the video domain through the two flops
+  ``vid_bank_delay_q``; the video's not-ready flag rises at the fifth edge
+  of the reset; the register port's copy takes the bank only if it passes
+  its synchronizer and the extra flop ``fab_video_bank_q`` before the
+  not-ready flag passes its synchronizer, two fab_clk edges apart. The flops
+  were read in the release 1.1.1 RTL patch; the edge counts and the measured
+  changes (at fab_clk 2.504, 4 and 10 ns: the moved bank from 18, 21 and 31
+  vid_clk cycles) come from the case reported and were not run here. The
+  bound of 16 vid_clk cycles for the cut is unchanged.
+- Requests that meet, settings update and a plate start-of-frame: the end
+  of a restore, a request on the settings channel, now starts the 8 fab_clk
+  cycles of the count as a commit in flight and a fabric reset's release do.
+
+The testbench was not changed. Counted from the first edge with
+``vid_rst_n`` low, it takes the bank from before the swap up to 14 vid_clk
+cycles and the moved bank from 17 cycles plus two fab_clk cycles, rounded
+up; it does not check the interface's cycle 15 or its first four cycles of
+the moved bank. Its capture deadline for an update counts a commit in flight
+and a fabric reset's release but not the end of a restore, so it is
+stricter than the interface there; the sign-off runs of the bench pass.

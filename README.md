@@ -206,6 +206,12 @@ Open or limited, each written down in the run records:
 - The testbench predicts the flare region from the transfer index, which is
   the pair index only with LANES = 2, so with LANES = 1 its stream runs fail
   on the region. Every sign-off run and the delivered block use LANES = 2.
+- The testbench's window for a video reset after an update captured before
+  a fabric reset is wider than the interface's: it does not check the cut
+  at 15 vid_clk cycles or the moved bank in the first four cycles from 13
+  vid_clk plus two fab_clk cycles. Its capture deadline does not count the
+  end of a restore, which the interface does (*Resynchronization ECO*,
+  "Interface windows after a fabric reset").
 - Four mutants survive in the 1.1.1 sign-off: the three of release 1.0 and
   `'!fab_set_acknowledge' stuck at 1` in `fab_set_unanswered`, a term that
   the channel's settle time makes redundant at the specification's clocks.

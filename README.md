@@ -276,9 +276,9 @@ use. The two function runs go side by side on
 it ends.
 
 A CI run takes more than the aim of 20 minutes. `.ci/run` from a clean clone
-of commit de9f5ce with an empty HOME passed in 28 min 56 s on 8 cores beside
-three DRC draws; most of it is the flow through placement. The two function
-runs took 120 s and 128 s (release 1.1.1, its bench with the swap cases) side
+of commit 71dcf3b with an empty HOME passed in 27 min 1 s on 8 cores, the
+machine otherwise idle; most of it is the flow through placement. The two function
+runs took 135 s and 140 s (release 1.1.1, its bench with the swap cases) side
 by side on six cores each.
 
     make signoff
